@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it, by reading and arithmetic. Each finding below was fixed in the
+plan or the specification before the RTL was written, and each names the test
+or run that covers it. Findings R1 to R10 come from the first review and S1 to
+S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a toggle start, a fabric-only reset after one iteration returns the
+       toggle to 0, so the core sees a change and runs an iteration that was
+       never requested, with reset settings.
+     - high
+     - Four-phase start request and acknowledge, cleared by both resets. The
+       core starts only on a rising synchronized request while idle and copies
+       the settings then.
+     - bench run start_handshake
+   * - R2
+     - From an all-ones start state the sequencer closes the solver's clock
+       gate at the first reset edge, so the solver's synchronous reset never
+       lands and ``coef_valid`` stays 1.
+     - high
+     - The retimed reset is ORed into every clock-gate enable, and the minimum
+       reset length counts the gate's latch cycle.
+     - gate-level simulation from random and all-ones starts (sign-off);
+       bench run both_resets; four-state reset simulation
+   * - R3
+     - At five lanes a lane gets 65 inner products, 8,324 cycles against
+       41,500 / 5 = 8,300. At three lanes the core is 83 um tall, under the
+       84 um bank.
+     - medium
+     - LANES stays 4. A cell count off the plan corrects the planned size.
+     - first synthesis run record
+   * - R4
+     - Sized from the scan netlist, 6,760 um2 of cells gives an 85.5 um core
+       against the 84 um bank.
+     - medium
+     - The core height is computed at the first synthesis with a floor of
+       85 um. A shortfall is met by a floorplan redesign inside the outline.
+     - floorplan check in CI; first synthesis run record
+   * - R5
+     - 920 SRAM inputs at up to five hold buffers each need about 4,600 cells,
+       and five buffers add about 270 ps to an SRAM input path.
+     - medium
+     - SRAM clock pins are tapped 50 to 100 ps early on the register tree.
+       5,500 cells are planned for the tree, hold and repair.
+     - clock tree run record
+   * - R6
+     - A two-stage reset synchronizer keeps the AHB slave in reset at the first
+       address phase after ``fabric_rst_n`` rises.
+     - medium
+     - One retiming flop a domain. The slave accepts the address phase sampled
+       at the second edge after the reset is first sampled high.
+     - bench runs ahb and fabric_reset
+   * - R7
+     - A readback during a core-only reset waits for an acknowledge that never
+       comes, so the bus hangs, and a start during that reset gets OKAY.
+     - medium
+     - ``core_ready`` crosses to the fabric side. Start and readback get ERROR
+       while it is low, and a readback in flight ends with ERROR when it falls.
+     - bench runs core_reset and readback_handshake
+   * - R8
+     - Back substitution from k = i+1 upward puts the newest term first in
+       every row, 13,755 cycles against 13,600.
+     - low
+     - Every sum adds its newest term last.
+     - bench run workload (iteration_cycles); solver unit test (solve cycles)
+   * - R9
+     - The Gram budget at four lanes is 10,371 against 10,375, so one bubble
+       breaks it.
+     - medium
+     - Balanced schedule of 72 broadcast, 3 own-bank and 6 gradient periods a
+       lane. No bubble anywhere in the phase.
+     - bench run workload (gram_cycles goal); Gram unit test
+   * - R10
+     - Port registers at the north-west, south-west and north-east interfaces,
+       about 300 um apart, must arrive within 50 ps of their mean.
+     - low
+     - One tree balanced along the strip, port registers next to their pins.
+     - sign-off clocks check; own skew script after the clock tree
+   * - S1
+     - One coefficient set is kept, but the engine adapts four chains in turn.
+       An iteration for chain 1 after chain 0 computes w0 + mu*delta1.
+     - high
+     - Four coefficient sets with their own valid bits in the solver memories,
+       selected by CHAIN, which is copied with the settings at start. RESTART
+       starts a chain from the initial set.
+     - bench run workload (chains 0, 1, 0, 1, 2, 0)
+   * - S2
+     - With both streams valid every fourth cycle and the feedback two cycles
+       late, arming at cycle 1 pairs each reference sample with the feedback
+       sample of the one before.
+     - high
+     - The feedback count starts from the first captured reference sample.
+       y[0] is the first valid feedback sample in or after the cycle of x[0].
+     - bench run alignment; capture unit test
+   * - S3
+     - A START written while busy raises a request that the core never takes,
+       so the handshake locks, or the start is silently lost.
+     - medium
+     - BUSY is request, acknowledge or core busy. START while BUSY gets ERROR,
+       and the core acknowledges every request, including one it drops.
+     - bench run ahb; control unit test
+   * - S4
+     - One singular solve (mask of bin 0, x constant, lambda = 1) gives a zero
+       pivot, so w becomes NaN and stays NaN in every later iteration.
+     - high
+     - A pivot that is not positive, finite and of exponent field 1 to 252, or
+       a new coefficient that is not finite, rejects the step. The old set is
+       kept and streamed, and STATUS.REJECTED is set.
+     - bench run singular; solver unit test
+   * - S5
+     - A core-only reset clears the readback data flops while the fabric side
+       samples them, so the read ends OKAY with a mixed word.
+     - medium
+     - The launch, readback address and readback data registers have no reset
+       and load only when a request or acknowledge is launched.
+     - bench run readback_handshake; crossing check

@@ -1,0 +1,388 @@
+Walvis-DPD specification
+========================
+
+Walvis-DPD is the direct-learning predistortion adaptation engine of the radio
+unit. One iteration captures 256 reference samples (x) and 256 decimated
+feedback samples (y), builds 24 basis spectra over the masked bins, forms the
+Gram matrix and gradient, solves the damped Newton step in FP32 and streams 24
+new 18-bit I/Q coefficients to the actuator. The engine keeps one coefficient
+set for each of the four transmit chains that it adapts in turn.
+
+The block is one flat ASAP7 macro, ``walvis_dpd``, with ``LANES = 4``. It runs
+at 1.0 GHz on ``core_clk`` at SS (0.63 V, 100 C) with 5% OCV, and its register
+slave runs on ``fabric_clk`` at 250 MHz. The ports and registers are specified
+in the interface document (doc/interface.rst). The model in ``model/`` defines
+every result bit for bit, and where this text and the model differ the
+difference is a fault to be fixed in one of them.
+
+Units
+-----
+
+=============  =========================================================
+instance       function
+=============  =========================================================
+``u_capture``  reference and feedback capture into the capture buffer
+``u_prodgen``  error signal and the six product signals
+``u_fft``      256-point radix-2 transform, one butterfly a cycle
+``u_rotate``   mask selection, tap rotation and stores to banks
+``u_lane[L]``  complex multiply-accumulate lane L (L = 0 to 3)
+``u_bcast``    broadcast bus, one register stage a lane
+``u_gram``     Gram and gradient schedule, FP32 conversion
+``u_solver``   FP32 solve, coefficient update and coefficient stream
+``u_seq``      phase sequencer and clock-gate enables
+``u_ahb``      AHB-Lite slave and settings on fabric_clk
+``u_cdc``      start, status and readback crossings
+=============  =========================================================
+
+The SRAMs are behind the wrappers ``sram_256x64``, ``sram_128x64`` and
+``sram_256x128``. Clock gates are behind ``clock_gate`` and synchronizers
+behind ``sync_2ff``.
+
+Iteration
+---------
+
+An iteration runs these phases in order. The figures are for a 128-bin mask,
+both streams valid in every cycle and ``coef_ready`` held high.
+
+=====  ==================================================  ===============
+phase  work                                                core_clk cycles
+=====  ==================================================  ===============
+1      start synchronization, settings copy and capture    270
+2      error signal into buffer A                          256
+3      transform of the error signal (in A)                1,104
+4      rotation of the error bins, overlapped with p0      256
+       into buffer B
+5      transforms and rotations of p0 to p5, each product  6 x 1,104 +
+       signal written during the previous rotation         6 x 256
+6      Gram matrix and gradient                            10,371
+7      solve                                               13,600 at most
+8      coefficient stream                                  32
+=====  ==================================================  ===============
+
+The signals alternate between the transform buffers: the error signal and
+p1, p3, p5 are built in buffer A, p0, p2, p4 in buffer B. The transform has an
+even number of stages, so a spectrum ends in the buffer that its signal was
+written to, and the next signal is written to the other buffer while the
+rotator reads the spectrum.
+
+Number formats
+--------------
+
+Samples are signed 16-bit Q1.15 pairs. In a memory word a complex sample takes
+32 bits, with I in bits 15:0 and Q in bits 31:16.
+
+Every narrowing rounds to nearest with ties to even and saturates. The
+operation ``rnd(v, s, n)`` takes an exact integer ``v``, divides it by
+``2**s``, rounds the quotient to the nearest integer with ties to even, and
+saturates the result to a signed ``n``-bit integer. With ``s = 0`` it only
+saturates.
+
+The loop gain g has signed Q2.14 components. The coefficients w are FP32 inside
+the engine and signed Q2.16 (18 bits) on the coefficient port.
+
+Twiddle factors
+~~~~~~~~~~~~~~~
+
+The transform and the rotator share one table. A quarter wave holds 65 values::
+
+    C[i] = min(32767, round(32768 * cos(pi * i / 128)))     i = 0 .. 64
+
+The factor ``W**e`` for ``e = 0 .. 255`` has ``re = cos`` and ``im = -sin``
+of ``2 * pi * e / 256``, taken from the quarter wave with ``q = e div 64`` and
+``r = e mod 64``:
+
+===  ============  ============
+q    cos           sin
+===  ============  ============
+0    C[r]          C[64 - r]
+1    -C[64 - r]    C[r]
+2    -C[r]         -C[64 - r]
+3    C[64 - r]     -C[r]
+===  ============  ============
+
+A complex product ``P * W**e`` is ``re = rnd(P.re*c - P.im*s', s, 16)`` and
+``im = rnd(P.re*s' + P.im*c, s, 16)`` with ``c = cos`` and ``s' = -sin``, each
+sum formed exactly before the single rounding.
+
+Capture
+-------
+
+Capture is armed when the core accepts a start (see Start and settings). The
+first valid reference sample in or after the arming cycle is x[0]. The first
+valid feedback sample in or after the cycle of x[0] is y[0]. The next 255
+valid samples of each stream follow. Feedback samples that arrive before x[0]
+are dropped, so that a pair is never taken one sample apart when both streams
+are sparse. A stream that lags only delays the end of capture.
+
+The capture buffer (256x64) holds x in words 0 to 127 and y in words 128 to
+255. Word w holds sample 2w in bits 31:0 and sample 2w+1 in bits 63:32 of its
+stream. Each stream packs its pairs in its own half-word register, and both
+share the single port through a one-word buffer each, the reference word first
+when both are ready in one cycle. Capture is done when the last word of both
+streams is written.
+
+Signals
+-------
+
+The product generator writes one 256-sample signal into a transform buffer.
+Word w of a transform buffer (128x64) holds sample w in bits 31:0 and sample
+w+128 in bits 63:32, so the generator forms samples in the order 0, 128, 1,
+129, and so on, and writes one word every two samples. Indices are taken
+modulo 256.
+
+The error signal is ``e[n] = x[n] - sat(g * y[n])``::
+
+    gy.re = rnd(g.re*y.re - g.im*y.im, 14, 16)
+    gy.im = rnd(g.re*y.im + g.im*y.re, 14, 16)
+    e.re  = rnd(x.re - gy.re, 0, 16)
+    e.im  = rnd(x.im - gy.im, 0, 16)
+
+The magnitudes are ``m1[n] = rnd(x.re**2 + x.im**2, 15, 16)`` and
+``m2[n] = rnd(m1[n]**2, 15, 16)``. With ``x * m = (rnd(x.re*m, 15, 16),
+rnd(x.im*m, 15, 16))``, the six product signals are:
+
+======  ==================
+signal  sample n
+======  ==================
+p0      x[n]
+p1      x[n] * m1[n]
+p2      x[n] * m2[n]
+p3      x[n] * m1[n-1]
+p4      x[n] * m2[n-1]
+p5      x[n] * m1[n+1]
+======  ==================
+
+Transform
+---------
+
+The transform is a constant-geometry radix-2 decimation in frequency, eight
+stages of 128 butterflies, ping-ponging between buffers A and B. Stage s reads
+v and writes u. Butterfly j takes ``a = v[j]`` and ``b = v[j+128]`` from word j
+and forms::
+
+    u[2j]   = (rnd(a.re + b.re, 1, 16), rnd(a.im + b.im, 1, 16))
+    d       = a - b                                  (17-bit exact)
+    u[2j+1] = d * W**((j >> s) << s), rounded with s = 16
+
+The one rounding of the difference path includes the stage's halving. The
+engine reads words in the order j = 0, 64, 1, 65, and so on, and writes word
+2j = {u[2j+128], u[2j]} and word 2j+1 = {u[2j+129], u[2j+1]} after butterflies
+j and j+64. After stage 7, bin k of the spectrum is at position
+``p = bitrev8(k)``, in word ``p mod 128`` and half ``p div 128``. Each stage
+takes 128 cycles plus the pipeline drain, and a stage does not start before
+the previous one has written its last word.
+
+Rotation and store
+------------------
+
+The mask has 256 bits, one a bin. The kept bins are the set bits in rising
+bin order, up to the first 128. Set bits beyond the 128th are ignored. Kept
+bin number j (the slot, 0 to 127) is bin ``k[j]``, and ``nb`` is the number of
+kept bins. Slots from nb to 127 hold zero in every basis and in the error
+spectrum.
+
+For the error signal, ``E[j]`` is bin ``k[j]`` unrotated. For product signal p,
+``B(p,m)[j] = P[k[j]] * W**((k[j]*m) mod 256)`` rounded with s = 15, for the
+four taps m = 0 to 3, including m = 0 with ``W**0 = 32767 / 32768``. The basis
+index is ``c = 4p + m``.
+
+A bank word (128 bits) holds four consecutive slots of one basis, slot 4a+i in
+bits ``32i+31 : 32i``. Basis c = 4p + m goes to bank m, words ``32p`` to
+``32p + 31``. The four taps of one slot go to the four banks at once. Error
+slots go to the solver memories: slots 4a and 4a+1 to word a of memory 0, slots
+4a+2 and 4a+3 to word a of memory 1, the lower slot in bits 31:0. The rotator
+handles at least one kept bin every two cycles, and always writes all 32 words
+of each basis.
+
+Gram and gradient
+-----------------
+
+The Gram matrix is ``G[a][b] = sum over j of conj(B_a[j]) * B_b[j]`` for
+``a <= b`` (300 entries), and the gradient is
+``r[a] = sum over j of conj(B_a[j]) * E[j]`` (24 entries). Each lane forms
+``conj(u) * v`` with ``re = u.re*v.re + u.im*v.im`` and
+``im = u.re*v.im - u.im*v.re`` in one cycle and adds it to a 44-bit
+accumulator, which is exact over 128 slots. Own operand u comes from the lane's
+own bank. Second operand v is a bank word that the broadcast bus delivers, a
+second word from the lane's own bank, or an error word.
+
+The schedule has 81 periods of 128 cycles, one inner product a lane in each:
+
+======  ========================  ==============================  ==================
+period  broadcast                 lane L (L != source m)          lane m
+======  ========================  ==============================  ==================
+0-71    bank m, basis (4q + m),   own basis 4a+L with             own basis 4a+m
+        t = 18m + 3q + r          a = (q + r) mod 6 for L < m,    with
+        (m, q = 0..5, r = 0..2)   a = (q + 1 + r) mod 6 for L > m a = (q + r) mod 6
+72-74   none                      own bases 4i+L and 4(i+3)+L, i = t - 72
+75-80   error                     own basis 4a+L, a = t - 75, against E
+======  ========================  ==============================  ==================
+
+Lane L sees the broadcast word one cycle after lane L-1, so the schedule is
+staggered by one cycle a lane and takes 81 x 128 + 3 = 10,371 cycles of
+products. Accumulators switch inner products without a bubble. A sum with own
+basis c1 and second basis c2 is stored as ``G[c1][c2]`` if c1 < c2, as its
+conjugate ``G[c2][c1]`` if c1 > c2 (the imaginary part negated, which is exact),
+and as the diagonal if they are equal.
+
+Each finished sum S is converted to FP32 as the value ``S * 2**-30``, rounded
+to nearest even (one conversion for each part).
+
+Solver memories
+---------------
+
+Both solver memories (256x64) have the same map. A complex FP32 value takes a
+word, the real part in bits 31:0.
+
+=========  =====================================================
+words      contents
+=========  =====================================================
+0-31       error slots (then solver scratch)
+32-181     Gram entry t = b(b+1)/2 + a at memory t mod 2, word 32 + t div 2
+184-195    gradient r[c] at memory c mod 2, word 184 + c div 2
+200-247    coefficient w[h][c] of chain h at memory c mod 2,
+           word 200 + 12h + c div 2
+=========  =====================================================
+
+The four coefficient sets live across iterations. Each has a valid bit, which
+a core reset clears. An iteration whose chain set is not valid, or that was
+started with RESTART, starts from ``w = (1, 0, ..., 0)``.
+
+FP32 arithmetic
+---------------
+
+The solver has one fused multiply-add, ``fma(a, b, c) = a*b + c`` with one
+rounding to nearest even. Either the product or the addend can be negated.
+A multiply is ``fma(a, b, +0)``. Every operation follows these rules:
+
+- a subnormal operand is read as zero;
+- a result whose rounded magnitude is below ``2**-126`` is +0, and every zero
+  result is +0;
+- a result that overflows is an infinity of its sign;
+- infinity times zero, and the sum of opposite infinities, give the quiet NaN
+  0x7FC00000, and so does any operation with a NaN operand.
+
+The unit accepts one operation a cycle, and an operation can use the result of
+one issued five cycles before it.
+
+Reciprocal
+~~~~~~~~~~
+
+For a pivot d with exponent field E (1 to 252) and fraction f, the seed is
+``r0 = 2**(126 - E) * (1 + T[f >> 16] / 256)`` with the 128-entry table::
+
+    T[i] = round(131072 / (257 + 2i)) - 256      (ties to even)
+
+Two Newton steps follow on the same unit::
+
+    e0 = fma(-d, r0, 1.0)    r1 = fma(r0, e0, r0)
+    e1 = fma(-d, r1, 1.0)    r2 = fma(r1, e1, r1)
+
+and ``rd = r2``.
+
+Solve
+~~~~~
+
+The solver forms ``A = G + lambda*I``, factors ``A = L D L^H`` with L unit lower
+triangular, and solves ``A * delta = r``. Below, ``acc -= u*v`` on complex
+values is the pair of chains::
+
+    acc.re = fma(-u.re, v.re, acc.re);  acc.re = fma(u.im, v.im, acc.re)
+    acc.im = fma(-u.re, v.im, acc.im);  acc.im = fma(-u.im, v.re, acc.im)
+
+and ``acc -= conj(u)*v`` is::
+
+    acc.re = fma(-u.re, v.re, acc.re);  acc.re = fma(-u.im, v.im, acc.re)
+    acc.im = fma(-u.re, v.im, acc.im);  acc.im = fma(u.im, v.re, acc.im)
+
+Each sum adds its terms in the order written, and a term's two operations on
+one part are in the order written. The operation order is::
+
+    for j = 0 .. 23:
+        for k = 0 .. j-1:            v[k].re = fma(d[k], L[j][k].re, +0)
+                                     v[k].im = fma(-d[k], L[j][k].im, +0)
+        acc = fma(lambda, 1.0, G[j][j].re)
+        for k = 0 .. j-1:            acc = fma(-L[j][k].re, v[k].re, acc)
+                                     acc = fma(L[j][k].im, v[k].im, acc)
+        d[j] = acc                   (pivot check)
+        rd[j] = reciprocal(d[j])
+        for i = j+1 .. 23:
+            acc = conj(G[j][i])
+            for k = 0 .. j-1:        acc -= L[i][k] * v[k]
+            L[i][j] = (fma(acc.re, rd[j], +0), fma(acc.im, rd[j], +0))
+    for i = 0 .. 23:                 forward substitution
+        acc = r[i]
+        for k = 0 .. i-1:            acc -= L[i][k] * z[k]
+        z[i] = acc
+    for i = 0 .. 23:                 y[i] = (fma(z[i].re, rd[i], +0), fma(z[i].im, rd[i], +0))
+    for i = 23 .. 0:                 back substitution
+        acc = y[i]
+        for k = 23 .. i+1:           acc -= conj(L[k][i]) * delta[k]
+        delta[i] = acc
+    for c = 0 .. 23:                 w'[c] = (fma(mu, delta[c].re, w[c].re), fma(mu, delta[c].im, w[c].im))
+
+Back substitution takes its terms from k = 23 downward, so the newest term
+comes last and the rows stay independent. That is 12,176 operations. The
+solver interleaves independent chains to cover the latency, which changes the
+timing but never the order of a sum.
+
+A pivot is accepted when it is positive, finite and has an exponent field
+from 1 to 252. If a pivot is not accepted, or a new coefficient part is not
+finite, the step is rejected: the chain's set keeps its old value, the old
+values are streamed, and the rejection is reported in STATUS. A rejected step
+leaves the valid bit as it was. An accepted step writes w' to the chain's set
+and marks it valid.
+
+Coefficient stream
+------------------
+
+The solver sends coefficients 0 to 23 in order over the valid/ready port, one
+a transfer. Each part is ``rnd(value * 2**16)`` saturated to 18 bits, from the
+exact FP32 value. The transfer of coefficient c also writes it into the
+24-entry readback shadow. The iteration ends with the transfer of coefficient
+23.
+
+Start and settings
+------------------
+
+The settings (mask, damping, step, gain, chain, restart) are written on the
+fabric side. A START write that is accepted copies them into launch registers
+that have no reset and change only at the next accepted START, then raises the
+start request. The core takes a rising synchronized request while idle as a
+start, copies the launch registers into its own registers and arms capture.
+It acknowledges every request, including one that it drops while busy, so the
+four-phase handshake always completes. Settings written while an iteration
+runs apply to the next one.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``fabric_clk`` are asynchronous. Each reset is asserted and
+released on its own clock, retimed through one flop, and resets every flop of
+its domain synchronously. Each reset pin feeds only its retiming flop. The
+retimed reset is ORed into every clock-gate enable of its domain, so a reset
+reaches every flop whatever state the sequencer is in.
+
+The handshake data registers (launch registers, readback data, readback
+address) have no reset and load only when a new request or acknowledge is
+launched, so a reset of the other domain never changes a word while it is
+sampled.
+
+Clock gates (ICG with the test enable on ``scan_en``) sit on every unit with an
+idle phase: each lane, the broadcast and Gram control, the transform engine,
+the rotator, the product generator, the solver and the capture. A unit's gate
+opens one cycle before its start pulse and closes one cycle after its done
+pulse, and a unit returns its memory requests to zero in the cycle in which it
+raises done.
+
+Cycle figures
+-------------
+
+``iteration_cycles`` counts core_clk cycles from the cycle in which the
+synchronized start reaches ``u_seq`` to the cycle of the transfer of
+coefficient 23, both included. ``gram_cycles`` counts from the first product
+that enters any lane accumulator to the last, both included, and may not
+exceed 41,500 / LANES. Both are kept in core registers for readback. The
+testbench prints both from the workload run, with ``iteration_cycles`` taken
+from the ports (which adds the start synchronization to the internal count)
+and ``gram_cycles`` read back.

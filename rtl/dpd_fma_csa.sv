@@ -1,0 +1,20 @@
+// Carry-save adder reducing three rows to a sum row and a carry row.
+module dpd_fma_csa #(
+  parameter int WIDTH = 50
+) (
+  input  logic [WIDTH-1:0] x,
+  input  logic [WIDTH-1:0] y,
+  input  logic [WIDTH-1:0] z,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-1:0] majority;
+
+  assign sum = x ^ y ^ z;
+  assign majority = (x & y) | (x & z) | (y & z);
+
+  // The top majority bit is dropped. The rows either sum below 2**WIDTH or are taken modulo it.
+  assign carry = {majority[WIDTH-2:0], 1'b0};
+
+endmodule

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+
+build=build/control
+mkdir -p "$build"
+options=(--binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style)
+
+verilator "${options[@]}" --top-module control_tb -Mdir "$build/control" -o control_tb \
+  rtl/sync_2ff.sv rtl/dpd_ahb.sv rtl/dpd_cdc.sv tests/unit/control/control_tb.sv \
+  >"$build/control.build.log" 2>&1 || { cat "$build/control.build.log"; exit 1; }
+verilator "${options[@]}" --top-module seq_tb -Mdir "$build/seq" -o seq_tb \
+  rtl/dpd_seq.sv tests/unit/control/seq_tb.sv \
+  >"$build/seq.build.log" 2>&1 || { cat "$build/seq.build.log"; exit 1; }
+
+# The 4 ns fabric period at two phases, then periods a little off it, so that the
+# edges of the two clocks pass through every alignment.
+passed=0
+failed=0
+for clocks in "4000 1370" "4000 620" "3950 1370" "4050 2890" "3870 310"; do
+  read -r period phase <<<"$clocks"
+  log="$build/control_${period}_${phase}.log"
+  "$build/control/control_tb" +fabric_ps="$period" +phase_ps="$phase" +verilator+seed+"$period" >"$log"
+  echo "control_tb fabric ${period} ps, phase ${phase} ps: $(grep -E ' checks, ' "$log")"
+  if grep -q '^BENCH PASS' "$log"; then passed=$((passed + 1)); else failed=$((failed + 1)); cat "$log"; fi
+done
+
+log="$build/seq.log"
+"$build/seq/seq_tb" >"$log"
+echo "seq_tb: $(grep -E ' checks, ' "$log")"
+if grep -q '^BENCH PASS' "$log"; then passed=$((passed + 1)); else failed=$((failed + 1)); cat "$log"; fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -145,11 +145,14 @@ module dpd_solver_stream (
 
   // SHADOW
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      shadow <= '0;
-    end else if (transfer) begin
-      shadow[36 * coef_index +: 36] <= {coef_q, coef_i};
+  // One enable an entry, so no tool has to size a variable part-select.
+  for (genvar entry = 0; entry < 24; entry++) begin : g_shadow
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        shadow[36 * entry +: 36] <= '0;
+      end else if (transfer && coef_index == 5'(entry)) begin
+        shadow[36 * entry +: 36] <= {coef_q, coef_i};
+      end
     end
   end
 

@@ -1,0 +1,54 @@
+SHELL := /bin/bash
+BUILD ?= build
+CONFIG := signoff/walvis_dpd.toml
+PYTHON ?= python3
+
+.PHONY: all help vectors check-vectors check-model unit lint bench ci-function ci signoff clean
+
+all: place
+
+help:
+	@echo "vectors        regenerate the model's test vectors"
+	@echo "check-model    the model's own checks"
+	@echo "unit           unit testbenches"
+	@echo "lint           lint the RTL"
+	@echo "bench          top-level testbench runs (simulator)"
+	@echo "ci             what CI runs on every landing"
+	@echo "signoff        full rebuild to GDS and the whole sign-off"
+
+# MODEL AND VECTORS
+
+vectors:
+	$(PYTHON) -m model.gen_vectors
+
+check-vectors:
+	$(PYTHON) -m model.gen_vectors --out $(BUILD)/vectors
+	diff -r tests/cases/top $(BUILD)/vectors
+
+check-model:
+	$(PYTHON) tests/model/check_model.py
+
+# RTL
+
+RTL_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY --top-module walvis_dpd tb/models/*.sv tb/cells/*.sv $(RTL_FILES)
+
+unit:
+	@set -e; for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script; done
+
+include tools/tools.mk
+include tools/checks.mk
+-include Makefile.flow
+
+# CI
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench
+
+ci: ci-function check-model check-vectors
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/vectors

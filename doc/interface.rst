@@ -113,8 +113,9 @@ has returned to idle, and CORE_READY as the core is.
 CONTROL
 ~~~~~~~
 
-A write with START = 1 while BUSY = 0 and CORE_READY = 1 is accepted with
-OKAY. It copies CHAIN, DAMPING, STEP, GAIN, the mask and its own RESTART bit
+A write to CONTROL takes one wait state, because its response depends on its
+write data. A write with START = 1 while BUSY = 0 and CORE_READY = 1 is
+accepted with OKAY. It copies CHAIN, DAMPING, STEP, GAIN, the mask and its own RESTART bit
 into the launch registers and raises the start request. With RESTART = 1 the
 iteration starts from ``w = (1, 0, ..., 0)`` for its chain. A write with
 START = 1 while BUSY = 1 or CORE_READY = 0 gets ERROR and has no effect. A
@@ -127,8 +128,9 @@ Readback
 ~~~~~~~~
 
 A read of a readback register crosses to the core and back. The slave holds
-``ahb_hreadyout`` low for a number of cycles that is not fixed (about five to
-eight) and then ends the transfer with OKAY and the data. It gets ERROR,
+``ahb_hreadyout`` low for a number of cycles that is not fixed (four to six in
+simulation, one more for each synchronizer that resolves late) and then ends
+the transfer with OKAY and the data. It gets ERROR,
 without a wait, while CORE_READY = 0. If CORE_READY falls while a readback
 waits, the transfer ends with ERROR. A readback is legal while BUSY = 1. The
 shadow entry c is replaced when coefficient c is transferred, so a read of an
@@ -139,7 +141,8 @@ Error response
 ~~~~~~~~~~~~~~
 
 ERROR takes two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then
-``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1.
+``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1. A refused START has its one wait
+state before them.
 
 Contention
 ----------
@@ -175,7 +178,11 @@ fabric_rst_n  4 fabric_clk     returns every register to its reset value and dro
 ============  ===============  ================================================================
 
 A core reset alone of at least 16 core_clk cycles is seen by the fabric side,
-so a readback in flight ends with ERROR. A start request that is in flight
+so a readback in flight ends with ERROR. A start request that is still high
+when a core reset ends is acknowledged and never taken, and a readback request
+that is still high then gets no answer (the slave has ended it with ERROR).
+The synchronizers of core busy, core ready and REJECTED are not reset, so that
+STATUS is right from the first transfer after a fabric reset. A start request that is in flight
 when either reset begins is either taken by the core or dropped; no iteration
 is ever started without an accepted START write, and none with settings other
 than those of that write.

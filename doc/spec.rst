@@ -326,6 +326,26 @@ comes last and the rows stay independent. That is 12,176 operations. The
 solver interleaves independent chains to cover the latency, which changes the
 timing but never the order of a sum.
 
+The solver runs five threads on the multiply-add, and each thread issues once
+every five cycles, so each of its operations takes the previous result from
+the bypass. A thread works through one task at a time, and a task is one row
+of one sum: PV(j) forms v of column j, the pivot d[j] and its reciprocal,
+Q(i, j) forms L[i][j], Z(j) a row of forward substitution, and B(i) forms
+y[i], delta[i] and w'[i]. Each term takes four issue slots of its thread in
+the order of the two chains above. The tasks are dealt out in the order PV(0),
+then for each column j: Q(j+1), Q(j+2), Z(j), Q(j+3), PV(j+1), Q(j+4) to
+Q(23), and at the end B(23) down to B(0). A slot whose operand is not yet
+written waits five cycles and is tried again, so the timing does not depend on
+the data. The solve takes 12,769 cycles from its start to the first
+coefficient (solver unit test, tests/unit/solver).
+
+During the solve L[i][j] replaces G[j][i], the diagonal word becomes
+{rd[j], d[j]}, z replaces r, and v, delta and a backup of the old set use the
+scratch words (0 to 31 and 248 to 251). Each w' is written to its set as it is
+formed, with the old value copied to the backup, and a rejected step copies
+the backup back before the stream. G and r are therefore not kept after an
+iteration.
+
 A pivot is accepted when it is positive, finite and has an exponent field
 from 1 to 252. If a pivot is not accepted, or a new coefficient part is not
 finite, the step is rejected: the chain's set keeps its old value, the old
@@ -366,7 +386,11 @@ reaches every flop whatever state the sequencer is in.
 The handshake data registers (launch registers, readback data, readback
 address) have no reset and load only when a new request or acknowledge is
 launched, so a reset of the other domain never changes a word while it is
-sampled.
+sampled. Three more kinds of flop go without reset: the fabric-side
+synchronizers of core busy, core ready and REJECTED, which keep sampling
+through a fabric reset so that STATUS is right from the first transfer after
+it; the capture port registers, which nothing reads unless capture is armed;
+and datapath registers that are always written before they are read.
 
 Clock gates (ICG with the test enable on ``scan_en``) sit on every unit with an
 idle phase: each lane, the broadcast and Gram control, the transform engine,

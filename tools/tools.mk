@@ -1,0 +1,44 @@
+# TOOLS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+EQUIV ?= eqcheck
+SIMULATOR ?= poppy
+
+# The router stops at a constraint that matches nothing, and each stage's hook names the
+# checks that end its run (every register clocked, every endpoint timed, the grid whole).
+PNR_RUN = $(PNR) --no-guess -exit
+PNR_HOOKS = tools/hooks
+
+# SYNTHESIS
+# The RTL is copied first, so that the equivalence check reads the very text that was synthesized.
+SYNTH_RTL = $(addprefix $(FLOW)/synth/rtl/,$(RTL_FILES))
+
+define synth_recipe
+	rm -rf $(FLOW)/synth/rtl && mkdir -p $(FLOW)/synth/rtl && cp --parents $(RTL_FILES) $(FLOW)/synth/rtl/
+	$(SYNTH) tools/synth.tcl $(FLOW)/synth constraints/func.sdc $(SYNTH_RTL) > $(FLOW)/synth.log 2>&1 \
+	  || { tail -20 $(FLOW)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(FLOW)/synth.log
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down. Scan outputs are taken off both sides and scan_en is held.
+EQUIV_DIR = $(realpath $(BUILD))/flow/eqcheck
+EQUIV_INPUTS = tools/eqcheck.yaml tools/tools.mk
+EQUIV_LIBS = $(shell echo 'source flow/kit.tcl; puts [concat [kit_liberty SS $$flavors] $$macro_libs]' | tclsh)
+
+define equiv_recipe
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_LIBS) $(EQUIV_DIR)/in/
+	cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/in/stages
+	$(SYNTH) ref --top walvis_dpd $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/reference.v $(SYNTH_RTL) > $(FLOW)/eqcheck_ref.log 2>&1 \
+	  || { tail -20 $(FLOW)/eqcheck_ref.log; exit 1; }
+	$(PYTHON) scripts/flow_strip_ports.py scan_out $(FLOW)/detail_place/walvis_dpd.v $(EQUIV_DIR)/in/netlist.v
+	{ cat tools/eqcheck.yaml; \
+	  printf "liberty_files: [%s]\n" "$$(cd $(EQUIV_DIR) && ls in/*.lib* | paste -sd, | sed 's/,/, /g')"; } \
+	  > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(realpath $(BUILD))/flow/eqcheck.log 2>&1 \
+	  || { tail -30 $(realpath $(BUILD))/flow/eqcheck.log; exit 1; }
+	tail -3 $(FLOW)/eqcheck.log
+endef

@@ -1,0 +1,41 @@
+source flow/kit.tcl
+set flow_dir $env(FLOW_DIR)
+set final $flow_dir/final
+file mkdir $final
+
+# DESIGN
+read_lef $tech_lef
+foreach file $cell_lefs { read_lef $file }
+foreach file $macro_lefs { read_lef $file }
+read_def $flow_dir/route/walvis_dpd.def
+file copy -force $flow_dir/route/walvis_dpd.def $final/walvis_dpd.def
+
+# NETLIST
+# Taps, decaps and fillers hold no logic and stay out of the netlist.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $final/walvis_dpd.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $final/walvis_dpd.spef
+
+# GDS INPUTS
+# The cells' layouts lie beside their LEFs in the platform; the fakeram macros have none.
+set gds_files [lmap file $cell_lefs {
+  regsub {_1x_(\d+a)\.lef$} [regsub {/lef/} $file {/gds/}] {_\1.gds}
+}]
+foreach file $gds_files {
+  if {![file exists $file]} { error "no cell layout $file" }
+}
+set channel [open $final/gds_inputs.txt w]
+puts $channel "--tech $platform_dir/KLayout/asap7.lyt"
+puts $channel "--lef $tech_lef [join $cell_lefs] [join $macro_lefs]"
+puts $channel "--gds [join $gds_files]"
+puts $channel "--allow-empty fakeram.*"
+close $channel

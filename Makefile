@@ -3,7 +3,7 @@ BUILD ?= build
 CONFIG := signoff/walvis_dpd.toml
 PYTHON ?= python3
 
-.PHONY: all help vectors check-vectors check-model unit lint bench ci-function ci signoff clean
+.PHONY: all help vectors check-vectors check-model unit lint ci-function ci-layout ci signoff clean
 
 all: place
 
@@ -12,7 +12,6 @@ help:
 	@echo "check-model    the model's own checks"
 	@echo "unit           unit testbenches"
 	@echo "lint           lint the RTL"
-	@echo "bench          top-level testbench runs (simulator)"
 	@echo "ci             what CI runs on every landing"
 	@echo "signoff        full rebuild to GDS and the whole sign-off"
 
@@ -46,9 +45,11 @@ include tools/checks.mk
 # CI
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-ci: ci-function check-model check-vectors
+ci-layout: synth place eqcheck early check-floorplan
+
+ci: check-model check-vectors unit fourstate-rtl ci-function ci-layout
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/vectors

@@ -410,3 +410,36 @@ exceed 41,500 / LANES. Both are kept in core registers for readback. The
 testbench prints both from the workload run, with ``iteration_cycles`` taken
 from the ports (which adds the start synchronization to the internal count)
 and ``gram_cycles`` read back.
+
+Size
+----
+
+The plan put the block at about 46,500 cells from synthesis with scan and
+52,000 as placed. The first synthesis of the full RTL (run r02) gives 69,525
+cells, 13,978 of them registers, and 74,627 cells placed before the clock
+tree and hold repair, with 11,233 um2 of standard cells against the planned
+7,300 um2. The planned size is corrected to about 75,000 cells placed before
+the clock tree, and the outline follows from it (doc/flow.rst). The design was
+neither padded nor cut. The registers divide as follows, from the synthesized
+netlist:
+
+=============  =========  ==============================================
+unit           registers  main contents
+=============  =========  ==============================================
+u_solver       4,007      FMA pipeline, five thread states, shadow (864)
+u_lane (each)  831        operand words (256), products, accumulators
+u_rotate       1,696      two multipliers, four 128-bit bank collectors
+u_prodgen      1,155      four multipliers, squarer, sample windows
+u_fft          901        butterfly and multiplier pipeline
+u_ahb          762        settings and launch registers
+u_gram         725        schedule counters, converter, result words
+u_bcast        536        four 128-bit stage words and their control
+u_seq          520        settings copy, phase control, counters
+u_capture      296        port registers, pair and word buffers
+u_cdc          53         synchronizers, readback word
+=============  =========  ==============================================
+
+The rotator, the solver and the broadcast are the units furthest above the
+plan. The rotator needs two 16-bit complex multipliers to keep two kept bins
+every three cycles, the solver carries five thread states and the 864-bit
+shadow, and the broadcast holds a full 128-bit word at every lane.

@@ -41,6 +41,7 @@ unit:
 include tools/tools.mk
 include tools/checks.mk
 -include Makefile.flow
+-include Makefile.backend
 
 # CI
 
@@ -50,6 +51,11 @@ ci-function:
 ci-layout: synth place eqcheck early check-floorplan
 
 ci: check-model check-vectors unit fourstate-rtl ci-function ci-layout
+
+# SIGNOFF
+# The whole run rebuilds the layout to GDS first, then the project's own checks, then the command.
+signoff: finish clock-report checks check-floorplan
+	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/walvis_dpd
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/vectors

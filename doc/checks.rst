@@ -19,7 +19,7 @@ zero at their functional periods (core_clk 1 ns, fabric_clk 4 ns with a phase
 of 0.37 ns, so the edges never meet). Every input has a defined value from
 time zero: the valids and ``ahb_hsel`` are low, ``coef_ready`` is high and
 ``scan_en`` is 0. The resets are asserted from time zero and held for exactly
-their minimum lengths from doc/interface.rst, which are 16 core_clk and
+their minimum lengths from the interface note (section Resets), which are 16 core_clk and
 4 fabric_clk rising edges.
 
 From the cycle in which each reset is released, the outputs are sampled once

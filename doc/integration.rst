@@ -4,7 +4,7 @@ Walvis-DPD integration notes
 Walvis-DPD is delivered as one flat hard macro, ``walvis_dpd``, for the radio
 unit's 4:1 strip between the actuator (north) and the observation receiver
 (south). The SoC carries two instances. These notes list what chip
-integration needs beyond the interface note (doc/interface.rst).
+integration needs beyond the Walvis-DPD interface note.
 
 Views
 -----

@@ -3,7 +3,7 @@ Walvis-DPD interface
 
 This note gives what is seen at the ports and registers of ``walvis_dpd``,
 fully enough to verify the block from it. The arithmetic behind the
-coefficients is in the specification (doc/spec.rst) and in the model.
+coefficients is in the Walvis-DPD specification and in the model.
 
 Ports
 -----

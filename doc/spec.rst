@@ -11,7 +11,7 @@ set for each of the four transmit chains that it adapts in turn.
 The block is one flat ASAP7 macro, ``walvis_dpd``, with ``LANES = 4``. It runs
 at 1.0 GHz on ``core_clk`` at SS (0.63 V, 100 C) with 5% OCV, and its register
 slave runs on ``fabric_clk`` at 250 MHz. The ports and registers are specified
-in the interface document (doc/interface.rst). The model in ``model/`` defines
+in the Walvis-DPD interface note. The model in ``model/`` defines
 every result bit for bit, and where this text and the model differ the
 difference is a fault to be fixed in one of them.
 
@@ -419,7 +419,7 @@ The plan put the block at about 46,500 cells from synthesis with scan and
 cells, 13,978 of them registers, and 74,627 cells placed before the clock
 tree and hold repair, with 11,233 um2 of standard cells against the planned
 7,300 um2. The planned size is corrected to about 75,000 cells placed before
-the clock tree, and the outline follows from it (doc/flow.rst). The design was
+the clock tree, and the outline follows from it (Walvis-DPD layout flow, section Outline). The design was
 neither padded nor cut. The registers divide as follows, from the synthesized
 netlist:
 

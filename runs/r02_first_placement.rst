@@ -13,7 +13,7 @@ Synthesis gave 69,525 cells, 13,978 of them registers, against the plan's
 46,500 from synthesis with scan. The rotator (two complex multipliers), the
 solver (five thread states and the readback shadow) and the broadcast stages
 are the units furthest above their plan. The planned size in the
-specification was corrected (doc/spec.rst, section Size), and the outline was
+specification was corrected (Walvis-DPD specification, section Size), and the outline was
 taken from the real count, as the floorplan rule says.
 
 ========================================  ==================

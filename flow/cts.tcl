@@ -32,7 +32,7 @@ source $rc_file
 # SETTINGS
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The platform prices clock wires at 51 ohm/um. The trunks run on M5 and above, at 19.
+# The platform prices clock wires at 51 ohm/um. The trunks run on M4 to M7, at about 19.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -72,10 +72,16 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# One tree a clock, of LVT buffers only, so that every branch keeps the clock's polarity.
+# One tree a clock, of LVT buffers without inverters, so that every branch keeps the clock's polarity.
 set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# The limit holds at every pin of the tree, not only at the registers, so that no trunk net is left
+# with a slow edge. 50 ps at the slow corner leaves room for routing under the 60 ps of the typical one.
+set_max_transition 50 -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -no_inverters \
   -max_slew 50 -max_skew 25
+# From here on every clock pin is held to the 60 ps of the typical corner at all corners. The clock
+# gates' weak outputs and the SRAM taps may pass the build aim of 50 ps.
+set_max_transition 60 -clock_path [all_clocks]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -96,10 +102,10 @@ foreach clock {core_clk fabric_clk} {
 # Each SRAM clock pin hangs on the free core_clk tree through a short chain of buffers of its own,
 # so that it arrives 50 to 100 ps ahead of the registers that talk to the macro at the typical
 # corner. The chain starts from the nearest point of the tree that leads by more than that, and
-# grows one buffer at a time until the lead is nearest to the middle of the window, 75 ps. The slow corner
-# stretches that to about 98 ps and the fast one shrinks it to about 56. Clock-to-output adds some
-# 25 ps at the fast corner, so this early clock covers the fakeram's 50 ps hold without hold buffers
-# on the macro's inputs.
+# grows one buffer at a time until the lead is nearest to the middle of the window, 75 ps, which
+# is about 100 ps at the slow corner and 60 at the fast one. With some 40 ps of clock-to-output at
+# the fast corner, this early clock covers the fakeram's 50 ps hold without hold buffers on the
+# macro's inputs.
 set early_least 50.0
 set early_most 100.0
 set early_aim 75.0
@@ -349,7 +355,25 @@ foreach clock {core_clk fabric_clk} {
       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}]]
   }
 }
+
+# Slew at every input pin of the clock network, against 60 ps at the typical corner
+set slews {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    with_output_to_variable text [list report_slews -scene typical -digits 3 $pin]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      stop "no slew at [get_full_name $pin]: $text"
+    }
+    lappend slews [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+  }
+}
+lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] worst_slew worst_pin
+puts $report [format "worst clock pin slew at the typical corner: %.1f ps at %s, %d pins" $worst_slew $worst_pin [llength $slews]]
 close $report
+if {$worst_slew > 60.0} { stop [format "clock pin slew %.1f ps at %s is over 60 ps at the typical corner" $worst_slew $worst_pin] }
 
 # TIMING BY CORNER
 set report [open $flow_dir/$stage/slack.rpt w]

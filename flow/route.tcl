@@ -48,7 +48,7 @@ proc worst_slack {side} {
 # An overflowing route stops the run here, with the congestion report, before detailed routing.
 set congestion $flow_dir/$stage/congestion.rpt
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
-  stop "global route overflows, see $congestion: $message"
+  stop "global route failed, see $congestion: $message"
 }
 estimate_parasitics -global_routing
 

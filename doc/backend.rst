@@ -1,0 +1,198 @@
+Walvis-DPD clock tree, routing and finishing
+============================================
+
+The back end takes the placed strip from ``build/flow/detail_place`` to a
+routed database, the GDS, the final netlist and parasitics. It follows the
+front of the flow: one script a stage, each reading the previous stage's
+database and writing its own under ``build/flow/STAGE``, with make rerunning a
+stage only when the content of its inputs changes.
+
+=============  ==============================================================
+stage          work
+=============  ==============================================================
+cts            SRAM clock pins off the tree, both clock trees, SRAM taps,
+               fabric tree delay, port budgets against the built tree,
+               setup and hold repair at the slow and fast corners,
+               legalization, slot check
+route          global route, repair on global routes, detailed route,
+               antenna check, fill, routing fault count, extracted timing
+finish         final DEF, netlist without physical cells, SPEF, GDS merge,
+               layout picture
+clock-report   clock figures on the final layout at SS, TT and FF in both
+               modes, with the slew and port-register checks
+=============  ==============================================================
+
+The targets are ``make cts``, ``make route``, ``make finish`` and ``make
+clock-report``. The finished views are written to ``build/flow/final``, where
+the sign-off configuration reads the DEF and the GDS.
+
+Clock plan
+----------
+
+``core_clk`` enters at the west edge and drives one balanced tree along the
+whole strip. ``fabric_clk`` drives a tree of its own over the AHB slave's
+registers. These belong in the west zone, but the placement spreads the
+settings' launch registers (``u_ahb.launch_*``) towards their readers, up to
+about 170 um from the west edge, and the fabric tree follows them. Both trees
+are built of LVT buffers (BUFx4f to BUFx24) without inverters, so that every
+branch keeps the clock's polarity, and the estimates price clock wires on M5
+(19 ohm/um) rather than at the platform's 51 ohm/um. Clock trunks are routed
+on M4 to M7.
+
+The tree builder aims at 50 ps of slew at the slow corner on every pin of the
+tree and at 25 ps of skew. The sign-off limit is 60 ps at the typical corner,
+and the slow corner is about a third slower, so the aim leaves room for routing.
+After the tree every clock pin is held to 60 ps at all corners.
+
+Clock gates (``u_cg_*``, ICGx1 behind ``clock_gate``) are balanced against the
+free branches by the tree builder. The gates are reached some 250 ps before
+the registers behind them, which the tree reports as skew and which is
+expected.
+
+Port budgets count from the mean clock arrival at the registers. The port
+registers of the reference (north-west), feedback (south-west) and coefficient
+(north-east) interfaces lie about 300 um apart, so the tree is balanced across
+the strip's length rather than around the pins. We hold every port register
+within 30 ps of its clock's mean at every corner, against the 50 ps (5% of the
+period) that the sign-off allows.
+
+In shift mode both clock ports carry ``scan_clk``, and the port registers of
+both trees are held to one mean arrival. The fabric tree is therefore delayed
+by a chain of buffers at its root until its mean arrival at the slow corner
+meets that of ``core_clk``.
+
+SRAM clocks
+-----------
+
+The tree builder would give the SRAMs a tree of their own, which lands far
+from the registers around them. The SRAM clock pins are therefore taken off
+``core_clk`` before the tree is built and hung on the register tree after it.
+Each pin gets a short chain of its own: a small buffer at a point of the free
+tree, large repeaters at most 60 um apart, and a large buffer next to the pin
+that drives the macro alone. Delay buffers are added to the chain one at a
+time until the pin leads the registers on the macro's own paths by the middle
+of the window.
+
+======================  =========================================
+figure                  value
+======================  =========================================
+lead at TT              50 to 100 ps, aim 75 ps
+lead at SS, FF          about 100 ps and 60 ps for 75 at TT
+fakeram hold            50 ps at every corner (typical view only)
+clock-to-output at FF   about 40 ps (SDFHx1)
+======================  =========================================
+
+At the fast corner the lead and the launching register's clock-to-output
+together cover the fakeram's hold, so the SRAM inputs need no chains of hold
+buffers. The SRAM views are typical only, so every figure on an SRAM path is
+an estimate.
+
+Repair after the tree
+---------------------
+
+The SDC is read again with the tree built, so that the port delays take the
+register nearest the mean arrival as their reference. The tree's cells are
+then kept as built, since a resized tree buffer would move the mean arrival,
+the fabric delay and the SRAM leads. Repair runs with the slow, typical and
+fast libraries loaded: design rules first (the clock-gate enables cross the
+lanes), then setup with 10 ps of margin and hold with 10 ps. Detailed
+placement follows, and every scripted register must still lie within 1 um of
+its slot.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, with M1 for pin access only. M8 and M9 carry
+the supply mesh and no signal. Every layer keeps the platform's global-route
+adjustment of 0.25.
+
+* A global route that overflows stops the stage before detailed routing, with
+  the congestion report in ``build/flow/route/congestion.rpt``.
+* Timing is read on the global routes. Where setup or hold misses a margin of
+  5 ps, design, setup and hold repair run on them and the changed nets are
+  routed again.
+* Detailed routing starts only when setup misses by at most 20 ps and hold
+  is met on the global routes, since detailed routing gains some 20 to 45 ps
+  of setup on this kit.
+* The technology LEF states no antenna rules, so the antenna check has
+  nothing to count on ASAP7. A violation would still stop the stage, since
+  the kit has no diode cell.
+* Fill is DECAP and FILLER cells of both threshold voltages, since each gap
+  takes fill of its neighbours' flavor. The taps are counted before and after.
+* Any routing fault left by the router stops the stage.
+* The database and DEF are written before extraction, and the stage then
+  reports setup and hold on extracted wires at the slow and fast corners
+  (``build/flow/route/slack.rpt``).
+
+Clock report
+------------
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the final DEF and
+SPEF, once for each mode (func, shift) and corner (SS, TT, FF), and writes
+``build/flow/final/clocks/MODE_CORNER.rpt``. Each report gives:
+
+* the mean, least and greatest arrival and the skew of each clock's registers,
+* the mean arrival behind each clock gate against its clock's mean,
+* for each interface (reference, feedback, coefficient, AHB, resets, scan),
+  the port registers' arrival against their clock's mean,
+* the lead of each SRAM clock pin over the registers on the macro's paths,
+* the slew at every pin of the clock network, with the pins over 60 ps.
+
+A session fails when a port register lies more than 30 ps from its clock's
+mean, when a clock pin is over 60 ps at the typical corner, when an arrival or
+slew can't be read, or when the DEF or SPEF is missing. The make target passes
+only if all six sessions end with PASS. In shift mode the timer passes no
+rising edge through a clock gate whose test enable is held at 1, so the report
+frees ``scan_en`` in that mode. The clock network and its delays are the same
+either way.
+
+Results
+-------
+
+The figures below are from the first ``make cts`` and ``make route`` on the
+integrated RTL (``build/flow/cts/clocks.rpt``, ``sram_taps.tsv``,
+``slack.rpt`` and ``build/flow/route.log``). The clock tree stage took 95 s on
+four threads, and a second run gave the same figures.
+
+=========================  ==========  ==========  ==========
+core_clk                   SS          TT          FF
+=========================  ==========  ==========  ==========
+mean arrival               380.6 ps    285.7 ps    232.2 ps
+register skew              10.3 ps     15.3 ps     17.7 ps
+fabric_clk mean arrival    380.6 ps    281.7 ps    224.1 ps
+SRAM lead, least           95.8 ps     70.4 ps     55.6 ps
+SRAM lead, most            112.5 ps    82.0 ps     72.7 ps
+=========================  ==========  ==========  ==========
+
+The tree has 666 buffers on ``core_clk`` (13,205 registers) and 41 on
+``fabric_clk`` (783), the fabric delay 14 and the SRAM chains 41. The worst
+clock-pin slew at the typical corner is 49.0 ps on the estimated wires.
+
+==========  ===========  ====================================================
+check       worst slack  path
+==========  ===========  ====================================================
+setup, SS   +2.6 ps      ``scan_in[14]`` to ``u_ahb.launch_lambda[5]``
+setup, SS   +36.7 ps     core_clk registers, ``g_lane[1].u_lane.partial_carry``
+                         to ``sum_im``
+hold, FF    +10.1 ps     within ``u_rotate.u_cmul_x``
+hold, SS    +26.1 ps     ``ahb_hwdata[20]`` to ``u_ahb.gain[20]``
+==========  ===========  ====================================================
+
+The slacks are on estimated wires after the tree, with the SDC read again.
+Repair after the tree added 299 buffers for setup and 733 for hold.
+
+The route stage stopped at global routing. The first global route overflows
+in the lane zone: the router counts 1,398 tracks across the edge of the area
+between banks 1 and 2 below 22.8 um, which 1,677 nets must cross, and 5% of
+the die asks for more than detailed routing can fill (141% at 226.9, 21.7
+um). The route stage therefore read no timing on the global routes. The
+congestion comes from the lower part of each lane band, where the bank's
+``rd_out`` pins (the lowest 37 um of the macro), the seven slice columns and
+the multiplier logic meet next to the die's south edge. The floorplan and
+the slice must relieve it, since no router setting adds tracks there.
+
+Not yet run on the integrated RTL: detailed routing, finish and the clock
+report. The clock report was seen to fail on a layout whose gated trunk nets
+had 138 ps of slew at the typical corner, and on a copy of the final DEF in
+which one reference port register was hung on the clock root (242 ps from the
+mean).

@@ -12,9 +12,10 @@ PNR_HOOKS = tools/hooks
 # The FF corner's RVT logic Liberty leaves out the XOR and XNOR A-to-Y arcs (STA-1122), and the
 # closing checks with two corners loaded report STA-1556; both are let through after the tree.
 # The technology LEF has density rules on the M5 pad layer that the detailed router cannot hold
-# (DRT-9890); they are not signal rules, and the GDS deck checks density.
+# (DRT-9890); they are not signal rules, and the GDS deck checks density. The LEF has no antenna
+# rules either, which check_antennas reports as ANT-9700.
 PNR_ALLOW_cts = --allow STA-1122,STA-1556
-PNR_ALLOW_route = --allow STA-1122,STA-1556,DRT-9890
+PNR_ALLOW_route = --allow STA-1122,STA-1556,DRT-9890,ANT-9700
 
 # SYNTHESIS
 # The RTL is copied first, so that the equivalence check reads the very text that was synthesized.

@@ -10,13 +10,13 @@ set zones {
   {column {{u_buffer_a.u_macro MY north} {u_buffer_b.u_macro MY south}}}
   {band transform {{^u_fft\.} {^u_rotate\.}}}
   {band lane0 {{^g_lane\[0\]\.} {^u_gram\.}}}
-  {column {{g_bank[0].u_bank.u_macro R0 south}}}
+  {column {{g_bank[0].u_bank.u_macro R0 north}}}
   {band lane1 {{^g_lane\[1\]\.}}}
-  {column {{g_bank[1].u_bank.u_macro R0 south}}}
+  {column {{g_bank[1].u_bank.u_macro R0 north}}}
   {band lane2 {{^g_lane\[2\]\.}}}
-  {column {{g_bank[2].u_bank.u_macro R0 south}}}
+  {column {{g_bank[2].u_bank.u_macro R0 north}}}
   {band lane3 {{^g_lane\[3\]\.}}}
-  {column {{g_bank[3].u_bank.u_macro R0 south}}}
+  {column {{g_bank[3].u_bank.u_macro R0 north}}}
   {band solver {{^u_solver\.}}}
   {column {{u_solver_mem0.u_macro R0 north} {u_solver_mem1.u_macro R0 south}}}
 }

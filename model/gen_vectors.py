@@ -196,6 +196,15 @@ def singular():
     pa = PowerAmplifier(2200)
     result = case.closed_loop(settings(IN_BAND, 2.0 ** -20, 0.75, pa.loop_gain(), 1, 0), pa, reference(rng))
     assert not result['rejected']
+
+    # A NaN step rejects the step after every pivot was accepted. With RESTART
+    # the set (1, 0, ..., 0) is streamed and the stored set is kept.
+    config = settings(IN_BAND, 2.0 ** -20, 0.75, pa.loop_gain(), 1, 1)
+    config['step'] = fp32.NAN
+    result = case.closed_loop(config, pa, reference(rng))
+    assert result['rejected']
+    result = case.closed_loop(settings(IN_BAND, 2.0 ** -20, 0.75, pa.loop_gain(), 1, 0), pa, reference(rng))
+    assert not result['rejected']
     case.write()
 
 

@@ -245,6 +245,7 @@ module walvis_tb;
   bit core_judging;
   bit inject_after_core_reset;
   real core_reset_start;
+  real core_release;
 
   int ref_mode;
   int fb_mode;
@@ -291,7 +292,6 @@ module walvis_tb;
 
   // FABRIC SIDE STATE
 
-  int unsigned fabric_edge;
   bit fabric_reset_request;
   bit fabric_reset_0;
   bit fabric_reset_1;
@@ -304,24 +304,24 @@ module walvis_tb;
   logic [31:0] model_gain;
   logic [31:0] model_mask [0:7];
 
-  logic [1:0] tr_htrans [0:QUEUE_SIZE-1];
-  bit tr_hsel [0:QUEUE_SIZE-1];
-  bit tr_write [0:QUEUE_SIZE-1];
-  logic [11:0] tr_address [0:QUEUE_SIZE-1];
-  logic [2:0] tr_size [0:QUEUE_SIZE-1];
-  logic [31:0] tr_wdata [0:QUEUE_SIZE-1];
-  int tr_expect [0:QUEUE_SIZE-1];
-  bit tr_check [0:QUEUE_SIZE-1];
-  logic [31:0] tr_expect_data [0:QUEUE_SIZE-1];
-  logic [31:0] tr_expect_mask [0:QUEUE_SIZE-1];
-  bit tr_started [0:QUEUE_SIZE-1];
-  bit tr_done [0:QUEUE_SIZE-1];
-  int tr_response [0:QUEUE_SIZE-1];
-  logic [31:0] tr_rdata [0:QUEUE_SIZE-1];
-  int tr_waits [0:QUEUE_SIZE-1];
-  bit tr_error_first [0:QUEUE_SIZE-1];
-  real tr_address_time [0:QUEUE_SIZE-1];
-  real tr_end_time [0:QUEUE_SIZE-1];
+  logic [1:0] transfer_htrans [0:QUEUE_SIZE-1];
+  bit transfer_hsel [0:QUEUE_SIZE-1];
+  bit transfer_write [0:QUEUE_SIZE-1];
+  logic [11:0] transfer_address [0:QUEUE_SIZE-1];
+  logic [2:0] transfer_size [0:QUEUE_SIZE-1];
+  logic [31:0] transfer_wdata [0:QUEUE_SIZE-1];
+  int transfer_expect [0:QUEUE_SIZE-1];
+  bit transfer_check [0:QUEUE_SIZE-1];
+  logic [31:0] transfer_expect_data [0:QUEUE_SIZE-1];
+  logic [31:0] transfer_expect_mask [0:QUEUE_SIZE-1];
+  bit transfer_started [0:QUEUE_SIZE-1];
+  bit transfer_done [0:QUEUE_SIZE-1];
+  int transfer_response [0:QUEUE_SIZE-1];
+  logic [31:0] transfer_rdata [0:QUEUE_SIZE-1];
+  int transfer_waits [0:QUEUE_SIZE-1];
+  bit transfer_error_first [0:QUEUE_SIZE-1];
+  real transfer_address_time [0:QUEUE_SIZE-1];
+  real transfer_end_time [0:QUEUE_SIZE-1];
   int queue_head;
   int queue_tail;
   int bus_id;
@@ -597,6 +597,9 @@ module walvis_tb;
     if (reset_now && !core_reset_1) begin
       core_reset_start = edge_time;
     end
+    if (!reset_now && core_reset_1) begin
+      core_release = edge_time;
+    end
     if (core_reset_1 && !core_reset_2) begin
       core_reset_effect();
     end
@@ -651,50 +654,56 @@ module walvis_tb;
   function automatic void complete_transfer(int id, int response, logic [31:0] data, real edge_time);
     automatic bit known;
     automatic logic [31:0] expected;
-    tr_response[id] = response;
-    tr_rdata[id] = data;
-    tr_end_time[id] = edge_time;
-    tr_done[id] = 1'b1;
+    transfer_response[id] = response;
+    transfer_rdata[id] = data;
+    transfer_end_time[id] = edge_time;
+    transfer_done[id] = 1'b1;
     if (response == RESPONSE_ABORTED) begin
       return;
     end
-    if (!is_legal(tr_address[id], tr_size[id])) begin
+    if (!is_legal(transfer_address[id], transfer_size[id])) begin
       if (response != RESPONSE_ERROR) begin
-        fail($sformatf("illegal access to 0x%03h size %0d got OKAY", tr_address[id], tr_size[id]));
-      end else if (tr_waits[id] != 0) begin
-        fail($sformatf("ERROR to an illegal access at 0x%03h came after %0d wait cycles", tr_address[id], tr_waits[id]));
+        fail($sformatf("illegal access to 0x%03h size %0d got OKAY", transfer_address[id], transfer_size[id]));
+      end else if (transfer_waits[id] != 0) begin
+        fail($sformatf("ERROR to an illegal access at 0x%03h came after %0d wait cycles", transfer_address[id], transfer_waits[id]));
       end
       return;
     end
-    if (tr_expect[id] == EXPECT_OKAY && response != RESPONSE_OKAY) begin
-      fail($sformatf("%s 0x%03h got ERROR, expected OKAY", tr_write[id] ? "write" : "read", tr_address[id]));
+    if (transfer_write[id] && transfer_address[id] == CONTROL_ADDRESS && transfer_waits[id] != 1) begin
+      fail($sformatf("write to CONTROL took %0d wait cycles before its response, expected 1", transfer_waits[id]));
     end
-    if (tr_expect[id] == EXPECT_ERROR && response != RESPONSE_ERROR) begin
-      fail($sformatf("%s 0x%03h got OKAY, expected ERROR", tr_write[id] ? "write" : "read", tr_address[id]));
+    if (transfer_expect[id] == EXPECT_OKAY && response != RESPONSE_OKAY) begin
+      fail($sformatf("%s 0x%03h got ERROR, expected OKAY", transfer_write[id] ? "write" : "read", transfer_address[id]));
+    end
+    if (transfer_expect[id] == EXPECT_ERROR && response != RESPONSE_ERROR) begin
+      fail($sformatf("%s 0x%03h got OKAY, expected ERROR", transfer_write[id] ? "write" : "read", transfer_address[id]));
     end
     if (response != RESPONSE_OKAY) begin
       return;
     end
-    if (tr_write[id]) begin
-      model_write(tr_address[id], tr_wdata[id]);
+    if (transfer_write[id]) begin
+      model_write(transfer_address[id], transfer_wdata[id]);
       return;
     end
-    expected = model_value(tr_address[id], known);
+    expected = model_value(transfer_address[id], known);
     if (known && data !== expected) begin
-      fail($sformatf("read 0x%03h returned 0x%08h, expected 0x%08h", tr_address[id], data, expected));
+      fail($sformatf("read 0x%03h returned 0x%08h, expected 0x%08h", transfer_address[id], data, expected));
     end
-    if (tr_check[id] && (data & tr_expect_mask[id]) !== (tr_expect_data[id] & tr_expect_mask[id])) begin
-      fail($sformatf("read 0x%03h returned 0x%08h, expected 0x%08h under mask 0x%08h", tr_address[id], data, tr_expect_data[id], tr_expect_mask[id]));
+    if (transfer_check[id] && (data & transfer_expect_mask[id]) !== (transfer_expect_data[id] & transfer_expect_mask[id])) begin
+      fail($sformatf("read 0x%03h returned 0x%08h, expected 0x%08h under mask 0x%08h", transfer_address[id], data, transfer_expect_data[id], transfer_expect_mask[id]));
     end
-    if (is_readback(tr_address[id]) && tr_waits[id] > readback_waits_max) begin
-      readback_waits_max = tr_waits[id];
+    if (is_readback(transfer_address[id]) && transfer_waits[id] > readback_waits_max) begin
+      readback_waits_max = transfer_waits[id];
+    end
+    if (is_readback(transfer_address[id]) && (transfer_waits[id] < 4 || transfer_waits[id] > 6)) begin
+      fail($sformatf("readback of 0x%03h took %0d wait cycles, expected 4 to 6", transfer_address[id], transfer_waits[id]));
     end
 
     // A readback that is still waiting when CORE_READY falls must end with
     // ERROR. Allow six fabric cycles for an answer already on its way.
-    if (is_readback(tr_address[id]) && core_reset_start > tr_address_time[id] - 3.0 * fabric_period
+    if (is_readback(transfer_address[id]) && core_reset_start > transfer_address_time[id] - 3.0 * fabric_period
         && edge_time > core_reset_start + 6.0 * fabric_period) begin
-      fail($sformatf("readback of 0x%03h got OKAY %0.1f ns after a core reset began", tr_address[id], edge_time - core_reset_start));
+      fail($sformatf("readback of 0x%03h got OKAY %0.1f ns after a core reset began", transfer_address[id], edge_time - core_reset_start));
     end
   endfunction
 
@@ -716,11 +725,11 @@ module walvis_tb;
 
   function automatic void drive_bus();
     if (bus_id >= 0) begin
-      ahb_hsel = tr_hsel[bus_id];
-      ahb_htrans = tr_htrans[bus_id];
-      ahb_hwrite = tr_write[bus_id];
-      ahb_haddr = tr_address[bus_id];
-      ahb_hsize = tr_size[bus_id];
+      ahb_hsel = transfer_hsel[bus_id];
+      ahb_htrans = transfer_htrans[bus_id];
+      ahb_hwrite = transfer_write[bus_id];
+      ahb_haddr = transfer_address[bus_id];
+      ahb_hsize = transfer_size[bus_id];
     end else begin
       ahb_hsel = 1'b1;
       ahb_htrans = HTRANS_IDLE;
@@ -728,8 +737,8 @@ module walvis_tb;
       ahb_haddr = 12'(random_word()) & 12'hFFC;
       ahb_hsize = 3'd2;
     end
-    if (data_id >= 0 && tr_write[data_id]) begin
-      ahb_hwdata = tr_wdata[data_id];
+    if (data_id >= 0 && transfer_write[data_id]) begin
+      ahb_hwdata = transfer_wdata[data_id];
     end else begin
       ahb_hwdata = random_word();
     end
@@ -767,23 +776,23 @@ module walvis_tb;
       drive_bus();
     end else begin
       if (bus_ready_previous) begin
-        if (bus_id >= 0 && tr_htrans[bus_id] == HTRANS_NONSEQ && tr_hsel[bus_id]) begin
+        if (bus_id >= 0 && transfer_htrans[bus_id] == HTRANS_NONSEQ && transfer_hsel[bus_id]) begin
           data_id = bus_id;
           data_cycles = 0;
-          tr_waits[data_id] = 0;
-          tr_error_first[data_id] = 1'b0;
+          transfer_waits[data_id] = 0;
+          transfer_error_first[data_id] = 1'b0;
         end else begin
           if (bus_id >= 0) begin
-            tr_done[bus_id] = 1'b1;
-            tr_response[bus_id] = RESPONSE_OKAY;
-            tr_end_time[bus_id] = edge_time;
+            transfer_done[bus_id] = 1'b1;
+            transfer_response[bus_id] = RESPONSE_OKAY;
+            transfer_end_time[bus_id] = edge_time;
           end
           data_id = -1;
         end
         if (queue_head != queue_tail) begin
           bus_id = queue_head;
-          tr_address_time[bus_id] = edge_time;
-          tr_started[bus_id] = 1'b1;
+          transfer_address_time[bus_id] = edge_time;
+          transfer_started[bus_id] = 1'b1;
           queue_head = (queue_head + 1) % QUEUE_SIZE;
         end else begin
           bus_id = -1;
@@ -795,24 +804,24 @@ module walvis_tb;
         fail("hreadyout or hresp is unknown");
       end else if (data_id >= 0) begin
         data_cycles = data_cycles + 1;
-        if (tr_error_first[data_id]) begin
+        if (transfer_error_first[data_id]) begin
           if (!(ready && response)) begin
-            fail($sformatf("ERROR response to 0x%03h not completed in its second cycle", tr_address[data_id]));
+            fail($sformatf("ERROR response to 0x%03h not completed in its second cycle", transfer_address[data_id]));
           end
         end
         if (ready) begin
-          if (response && !tr_error_first[data_id]) begin
-            fail($sformatf("ERROR to 0x%03h without its first cycle", tr_address[data_id]));
+          if (response && !transfer_error_first[data_id]) begin
+            fail($sformatf("ERROR to 0x%03h without its first cycle", transfer_address[data_id]));
           end
           complete_transfer(data_id, response ? RESPONSE_ERROR : RESPONSE_OKAY, data, edge_time);
         end else if (response) begin
-          tr_error_first[data_id] = 1'b1;
+          transfer_error_first[data_id] = 1'b1;
         end else begin
-          tr_waits[data_id] = tr_waits[data_id] + 1;
+          transfer_waits[data_id] = transfer_waits[data_id] + 1;
         end
         if (!ready && data_cycles > HANG_CYCLES) begin
           complete_transfer(data_id, RESPONSE_HUNG, 32'h0, edge_time);
-          fail($sformatf("bus hangs in the data phase of 0x%03h", tr_address[data_id]));
+          fail($sformatf("bus hangs in the data phase of 0x%03h", transfer_address[data_id]));
           finish_run();
         end
       end else if (bus_ready_previous && !fabric_reset_2 && (!ready || response)) begin
@@ -825,56 +834,52 @@ module walvis_tb;
     fabric_reset_1 = fabric_reset_0;
   end
 
-  always @(posedge fabric_clk) begin
-    fabric_edge = fabric_edge + 1;
-  end
-
   // BUS TRANSFERS
 
   function automatic int issue(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size, int expect_response);
     automatic int id = queue_tail;
-    tr_htrans[id] = HTRANS_NONSEQ;
-    tr_hsel[id] = 1'b1;
-    tr_write[id] = write;
-    tr_address[id] = address;
-    tr_size[id] = size;
-    tr_wdata[id] = wdata;
-    tr_expect[id] = expect_response;
-    tr_check[id] = 1'b0;
-    tr_expect_data[id] = '0;
-    tr_expect_mask[id] = '0;
-    tr_started[id] = 1'b0;
-    tr_done[id] = 1'b0;
-    tr_response[id] = RESPONSE_OKAY;
-    tr_waits[id] = 0;
+    transfer_htrans[id] = HTRANS_NONSEQ;
+    transfer_hsel[id] = 1'b1;
+    transfer_write[id] = write;
+    transfer_address[id] = address;
+    transfer_size[id] = size;
+    transfer_wdata[id] = wdata;
+    transfer_expect[id] = expect_response;
+    transfer_check[id] = 1'b0;
+    transfer_expect_data[id] = '0;
+    transfer_expect_mask[id] = '0;
+    transfer_started[id] = 1'b0;
+    transfer_done[id] = 1'b0;
+    transfer_response[id] = RESPONSE_OKAY;
+    transfer_waits[id] = 0;
     queue_tail = (queue_tail + 1) % QUEUE_SIZE;
     return id;
   endfunction
 
   function automatic int issue_read(logic [11:0] address, int expect_response, logic [31:0] expected, logic [31:0] mask);
     automatic int id = issue(1'b0, address, 32'h0, 3'd2, expect_response);
-    tr_check[id] = (mask != 0);
-    tr_expect_data[id] = expected;
-    tr_expect_mask[id] = mask;
+    transfer_check[id] = (mask != 0);
+    transfer_expect_data[id] = expected;
+    transfer_expect_mask[id] = mask;
     return id;
   endfunction
 
   function automatic int issue_idle(logic [1:0] htrans, bit hsel);
     automatic int id = issue(1'b0, 12'h000, 32'h0, 3'd2, EXPECT_OKAY);
-    tr_htrans[id] = htrans;
-    tr_hsel[id] = hsel;
+    transfer_htrans[id] = htrans;
+    transfer_hsel[id] = hsel;
     return id;
   endfunction
 
   task automatic wait_transfer(int id);
-    while (!tr_done[id]) begin
+    while (!transfer_done[id]) begin
       @(posedge fabric_clk);
     end
   endtask
 
   // Returns at the rising edge that samples the address phase of the transfer.
   task automatic wait_address_phase(int id);
-    while (!tr_started[id]) begin
+    while (!transfer_started[id]) begin
       @(posedge fabric_clk);
     end
   endtask
@@ -887,8 +892,8 @@ module walvis_tb;
   task automatic read_register(logic [11:0] address, output logic [31:0] data, output int response);
     automatic int id = issue(1'b0, address, 32'h0, 3'd2, EXPECT_EITHER);
     wait_transfer(id);
-    data = tr_rdata[id];
-    response = tr_response[id];
+    data = transfer_rdata[id];
+    response = transfer_response[id];
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -902,11 +907,24 @@ module walvis_tb;
     end
   endtask
 
+  // CORE_READY must be back within three fabric cycles of the first edge
+  // that samples core_rst_n high. The check allows one cycle more for the
+  // sampling of STATUS.
   task automatic wait_core_ready();
+    automatic int ids [0:5];
     automatic logic [31:0] status;
-    for (int attempt = 0; attempt < 100; attempt++) begin
-      read_status(status);
-      if (status[1]) begin
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      for (int n = 0; n < 6; n++) begin
+        ids[n] = issue(1'b0, STATUS_ADDRESS, 32'h0, 3'd2, EXPECT_OKAY);
+      end
+      wait_transfer(ids[5]);
+      for (int n = 0; n < 6; n++) begin
+        status = transfer_rdata[ids[n]];
+        if (!status[1] && !core_reset_request && core_release > core_reset_start && transfer_address_time[ids[n]] > core_release + 4.0 * fabric_period) begin
+          fail($sformatf("CORE_READY still 0 %0.1f ns after the reset ended", transfer_address_time[ids[n]] - core_release));
+        end
+      end
+      if (transfer_rdata[ids[5]][1]) begin
         return;
       end
     end
@@ -976,9 +994,9 @@ module walvis_tb;
     id = issue(1'b1, CONTROL_ADDRESS, {30'h0, restart, 1'b1}, 3'd2, EXPECT_EITHER);
     status_id = issue_read(STATUS_ADDRESS, EXPECT_OKAY, 32'h1, 32'h1);
     wait_transfer(id);
-    accepted = (tr_response[id] == RESPONSE_OKAY);
+    accepted = (transfer_response[id] == RESPONSE_OKAY);
     if (accepted) begin
-      stream_origin = tr_end_time[id];
+      stream_origin = transfer_end_time[id];
       stream_resolved = 1'b0;
       stream_ref_count = 0;
       stream_fb_count = 0;
@@ -986,7 +1004,7 @@ module walvis_tb;
       ref_mode = STREAM_RUN;
       fb_mode = STREAM_RUN;
     end else begin
-      tr_check[status_id] = 1'b0;
+      transfer_check[status_id] = 1'b0;
       ref_mode = STREAM_NOISE;
       fail($sformatf("START of %s iteration %0d got ERROR", case_name, plan_block));
     end
@@ -1018,6 +1036,7 @@ module walvis_tb;
   endfunction
 
   int unsigned last_iteration_cycles;
+  int unsigned last_iteration_register;
   int unsigned largest_iteration_cycles;
   int largest_gram_cycles;
   int sync_offset;
@@ -1037,24 +1056,25 @@ module walvis_tb;
     iter_id = issue_read(ITER_CYCLES_ADDRESS, EXPECT_OKAY, 32'h0, (mode == READBACK_CLEARED) ? 32'hFFFF_FFFF : 32'h0);
     gram_id = issue_read(GRAM_CYCLES_ADDRESS, EXPECT_OKAY, 32'h0, (mode == READBACK_CLEARED) ? 32'hFFFF_FFFF : 32'h0);
     wait_transfer(gram_id);
-    if (mode == READBACK_RESULT && tr_rdata[iter_id] == 0) begin
+    if (mode == READBACK_RESULT && transfer_rdata[iter_id] == 0) begin
       fail("ITER_CYCLES reads 0 after an iteration");
     end
+    last_iteration_register = transfer_rdata[iter_id];
     if (mode == READBACK_COUNTED) begin
-      offset = int'(last_iteration_cycles) - int'(tr_rdata[iter_id]);
+      offset = int'(last_iteration_cycles) - int'(transfer_rdata[iter_id]);
       if (offset < 0 || offset > 8) begin
-        fail($sformatf("ITER_CYCLES reads %0d against %0d counted at the ports", tr_rdata[iter_id], last_iteration_cycles));
+        fail($sformatf("ITER_CYCLES reads %0d against %0d counted at the ports", transfer_rdata[iter_id], last_iteration_cycles));
       end else if (sync_offset >= 0 && offset != sync_offset) begin
-        fail($sformatf("ITER_CYCLES reads %0d, %0d below the port count, earlier iterations %0d below", tr_rdata[iter_id], offset, sync_offset));
+        fail($sformatf("ITER_CYCLES reads %0d, %0d below the port count, earlier iterations %0d below", transfer_rdata[iter_id], offset, sync_offset));
       end
       sync_offset = offset;
     end
     if (mode != READBACK_CLEARED) begin
-      if (tr_rdata[gram_id] != GRAM_CYCLES_EXPECTED) begin
-        fail($sformatf("GRAM_CYCLES reads %0d, expected %0d (limit %0d)", tr_rdata[gram_id], GRAM_CYCLES_EXPECTED, GRAM_CYCLES_LIMIT));
+      if (transfer_rdata[gram_id] != GRAM_CYCLES_EXPECTED) begin
+        fail($sformatf("GRAM_CYCLES reads %0d, expected %0d (limit %0d)", transfer_rdata[gram_id], GRAM_CYCLES_EXPECTED, GRAM_CYCLES_LIMIT));
       end
-      if (int'(tr_rdata[gram_id]) > largest_gram_cycles) begin
-        largest_gram_cycles = int'(tr_rdata[gram_id]);
+      if (int'(transfer_rdata[gram_id]) > largest_gram_cycles) begin
+        largest_gram_cycles = int'(transfer_rdata[gram_id]);
       end
     end
   endtask
@@ -1120,7 +1140,7 @@ module walvis_tb;
     for (int block = 0; block < block_count; block++) begin
       select_block(block);
       run_plan(1'b1, plan_restart, 1'b1);
-      note($sformatf("workload iteration %0d: %0d core cycles at the ports", block, last_iteration_cycles));
+      note($sformatf("workload iteration %0d: %0d core cycles at the ports, ITER_CYCLES %0d", block, last_iteration_cycles, last_iteration_register));
     end
     $display("FIGURE iteration_cycles %0d", largest_iteration_cycles);
     $display("FIGURE gram_cycles %0d", largest_gram_cycles);
@@ -1142,13 +1162,10 @@ module walvis_tb;
 
   task automatic test_singular();
     load_case("singular");
-    select_block(0);
-    if (!plan_rejected) begin
-      fail("singular vector does not expect a rejected step");
+    for (int block = 0; block < block_count; block++) begin
+      select_block(block);
+      run_plan(1'b1, plan_restart, 1'b1);
     end
-    run_plan(1'b1, plan_restart, 1'b1);
-    select_block(1);
-    run_plan(1'b1, plan_restart, 1'b1);
   endtask
 
   task automatic test_alignment();
@@ -1183,7 +1200,7 @@ module walvis_tb;
     automatic int id;
     id = issue(1'b1, CONTROL_ADDRESS, 32'h3, 3'd2, EXPECT_OKAY);
     wait_transfer(id);
-    if (tr_response[id] == RESPONSE_OKAY) begin
+    if (transfer_response[id] == RESPONSE_OKAY) begin
       arm_expectation();
     end
   endtask
@@ -1208,8 +1225,8 @@ module walvis_tb;
           entry = random_range(0, COEFFICIENTS - 1);
           id = issue_read(COEF_ADDRESS + 12'(8 * entry), EXPECT_OKAY, 32'h0, 32'h0);
           wait_transfer(id);
-          if (tr_rdata[id] !== sign_extend(shadow_before[entry][17:0]) && tr_rdata[id] !== sign_extend(expect_coefficients[2 * entry][17:0])) begin
-            fail($sformatf("COEF_I[%0d] read 0x%08h during the stream, neither set holds it", entry, tr_rdata[id]));
+          if (transfer_rdata[id] !== sign_extend(shadow_before[entry][17:0]) && transfer_rdata[id] !== sign_extend(expect_coefficients[2 * entry][17:0])) begin
+            fail($sformatf("COEF_I[%0d] read 0x%08h during the stream, neither set holds it", entry, transfer_rdata[id]));
           end
         end else begin
           repeat (50) @(posedge core_clk);
@@ -1371,8 +1388,8 @@ module walvis_tb;
       end
       wait_transfer(readback_id);
     join
-    if (tr_response[readback_id] == RESPONSE_OKAY && tr_rdata[readback_id] !== sign_extend(shadow_before[0][17:0]) && tr_rdata[readback_id] !== 32'h0) begin
-      fail($sformatf("readback across a core reset returned 0x%08h", tr_rdata[readback_id]));
+    if (transfer_response[readback_id] == RESPONSE_OKAY && transfer_rdata[readback_id] !== sign_extend(shadow_before[0][17:0]) && transfer_rdata[readback_id] !== 32'h0) begin
+      fail($sformatf("readback across a core reset returned 0x%08h", transfer_rdata[readback_id]));
     end
     for (int attempt = 0; attempt < 40; attempt++) begin
       read_status(status);
@@ -1389,7 +1406,7 @@ module walvis_tb;
     id = issue(1'b1, CHAIN_ADDRESS, 32'h2, 3'd2, EXPECT_OKAY);
     id = issue(1'b0, CHAIN_ADDRESS, 32'h0, 3'd2, EXPECT_OKAY);
     wait_transfer(id);
-    if (tr_waits[readback_id] != 0) begin
+    if (transfer_waits[readback_id] != 0) begin
       fail("readback during core reset waited before its ERROR");
     end
     repeat (4) @(posedge core_clk);
@@ -1443,14 +1460,14 @@ module walvis_tb;
     run_plan(1'b1, 1'b0, 1'b1);
   endtask
 
-  // A register write and read, and a STATUS read, whose address phases start
-  // in the first fabric cycle after the call.
+  // A register write and read whose address phases start in the first fabric
+  // cycle after the call, then STATUS polled back to back.
   task automatic first_cycle_access();
     automatic int id;
     id = issue(1'b1, GAIN_ADDRESS, random_word(), 3'd2, EXPECT_OKAY);
     id = issue(1'b0, GAIN_ADDRESS, 32'h0, 3'd2, EXPECT_OKAY);
-    id = issue(1'b0, STATUS_ADDRESS, 32'h0, 3'd2, EXPECT_OKAY);
     wait_transfer(id);
+    wait_core_ready();
     write_plan_settings();
   endtask
 
@@ -1477,6 +1494,8 @@ module walvis_tb;
         @(posedge fabric_clk);
         fabric_reset_pulse(9);
       end
+      // STATUS is right from the first transfer after a fabric reset.
+      id = issue_read(STATUS_ADDRESS, EXPECT_OKAY, 32'h3, 32'h3);
       id = issue(1'b1, CHAIN_ADDRESS, 32'h2, 3'd2, EXPECT_OKAY);
       id = issue(1'b0, CHAIN_ADDRESS, 32'h0, 3'd2, EXPECT_OKAY);
       id = issue(1'b0, DAMPING_ADDRESS, 32'h0, 3'd2, EXPECT_OKAY);
@@ -1501,9 +1520,6 @@ module walvis_tb;
     end
   endtask
 
-  // Resets each domain alone in each fabric cycle of the start handshake.
-  // A START that the core takes must give the coefficients of its own
-  // settings, and one that is dropped must give none.
   // New settings after the START must not reach an iteration that the core
   // takes later.
   task automatic overwrite_settings();
@@ -1516,6 +1532,9 @@ module walvis_tb;
     wait_transfer(id);
   endtask
 
+  // Resets each domain alone in each fabric cycle of the start handshake.
+  // A START that the core takes must give the coefficients of its own
+  // settings, and one that is dropped must give none.
   task automatic test_start_handshake();
     automatic logic [31:0] status;
     automatic bit running;
@@ -1533,8 +1552,10 @@ module walvis_tb;
     blocks[3] = 4;
     taken = 0;
     dropped = 0;
+    // The fabric reset steps by fabric cycles and the core reset by core
+    // cycles, over the first eight fabric cycles after the address phase.
     for (int domain = 0; domain < 2; domain++) begin
-      for (int offset = 1; offset <= 8; offset++) begin
+      for (int offset = 1; offset <= (domain == 0 ? 8 : 32); offset++) begin
         automatic int pick = (offset + domain) % 4;
         automatic int id;
         load_case(names[pick]);
@@ -1556,7 +1577,7 @@ module walvis_tb;
               repeat (offset - 1) @(posedge fabric_clk);
               fabric_reset_pulse(4);
             end else begin
-              while ($realtime < tr_address_time[id] + (offset - 1) * fabric_period) begin
+              while ($realtime < transfer_address_time[id] + (offset - 1) * core_period) begin
                 @(posedge core_clk);
               end
               core_reset_request = 1'b1;
@@ -1568,7 +1589,7 @@ module walvis_tb;
           end
           begin
             wait_transfer(id);
-            stream_origin = (tr_response[id] == RESPONSE_OKAY) ? tr_end_time[id] : tr_address_time[id] + fabric_period;
+            stream_origin = (transfer_response[id] == RESPONSE_OKAY) ? transfer_end_time[id] : transfer_address_time[id] + fabric_period;
             stream_resolved = 1'b0;
             stream_ref_count = 0;
             stream_fb_count = 0;
@@ -1577,8 +1598,8 @@ module walvis_tb;
           end
         join
 
-        // A request still pending when the core reset ends is taken after it,
-        // so the samples are presented again.
+        // A request still pending when the core reset ends must be dropped.
+        // The samples are presented again so that a wrongly taken one shows.
         if (domain == 1) begin
           ref_mode = STREAM_QUIET;
           fb_mode = STREAM_NOISE;
@@ -1596,6 +1617,9 @@ module walvis_tb;
         repeat (40) @(posedge fabric_clk);
         read_status(status);
         running = status[0];
+        if (running && domain == 1) begin
+          fail("a START request pending across a core reset was taken");
+        end
         if (running) begin
           wait_coefficients();
           if (expect_aborted) begin
@@ -1614,7 +1638,7 @@ module walvis_tb;
         end
         ref_mode = STREAM_NOISE;
         fb_mode = STREAM_NOISE;
-        note($sformatf("%s reset %0d fabric cycles after the START address phase: %s", domain == 0 ? "fabric" : "core", offset, running ? "taken" : "dropped"));
+        note($sformatf("%s reset %0d %s cycles after the START address phase: %s", domain == 0 ? "fabric" : "core", offset, domain == 0 ? "fabric" : "core", running ? "taken" : "dropped"));
       end
     end
     note($sformatf("start handshake: %0d taken, %0d dropped", taken, dropped));
@@ -1640,12 +1664,6 @@ module walvis_tb;
       wait_address_phase(id);
       repeat (offset - 1) @(posedge fabric_clk);
       fabric_reset_pulse(4);
-
-      // CORE_READY is resynchronized after a fabric reset, so the first
-      // readback may still get ERROR.
-      check_id = issue_read(COEF_ADDRESS + 12'(8 * entry), EXPECT_EITHER, expected, 32'hFFFF_FFFF);
-      wait_transfer(check_id);
-      wait_core_ready();
       check_id = issue_read(COEF_ADDRESS + 12'(8 * entry), EXPECT_OKAY, expected, 32'hFFFF_FFFF);
       wait_transfer(check_id);
     end
@@ -1660,8 +1678,8 @@ module walvis_tb;
       repeat (offset - 1) @(posedge core_clk);
       core_reset_pulse(16);
       wait_transfer(id);
-      if (tr_response[id] == RESPONSE_OKAY && tr_rdata[id] !== expected && tr_rdata[id] !== 32'h0) begin
-        fail($sformatf("readback with a core reset %0d cycles after its address phase returned 0x%08h, expected 0x%08h or 0", offset, tr_rdata[id], expected));
+      if (transfer_response[id] == RESPONSE_OKAY && transfer_rdata[id] !== expected && transfer_rdata[id] !== 32'h0) begin
+        fail($sformatf("readback with a core reset %0d cycles after its address phase returned 0x%08h, expected 0x%08h or 0", offset, transfer_rdata[id], expected));
       end
       wait_core_ready();
       check_id = issue_read(COEF_ADDRESS + 12'(8 * entry), EXPECT_OKAY, 32'h0, 32'hFFFF_FFFF);
@@ -1672,34 +1690,38 @@ module walvis_tb;
   task automatic test_both_resets();
     automatic int id;
     automatic int unsigned target;
+    automatic int unsigned traffic;
     load_case("short");
-    select_block(0);
-    ref_percent = 70;
-    fb_percent = 70;
-    write_plan_settings();
-    start_plan(1'b1);
-    target = core_edge + random_range(20, 30000);
-    while (core_edge < target) begin
-      case (random_word() % 4)
-        0: id = issue(1'b1, MASK_ADDRESS + 12'(4 * random_range(0, 7)), random_word(), 3'd2, EXPECT_OKAY);
-        1: id = issue_read(COEF_ADDRESS + 12'(4 * random_range(0, 47)), EXPECT_OKAY, 32'h0, 32'h0);
-        2: id = issue_read(12'(random_word()), EXPECT_EITHER, 32'h0, 32'h0);
-        default: id = issue(1'b1, 12'(random_word()) | 12'h010, random_word(), 3'(random_word()), EXPECT_EITHER);
-      endcase
-      wait_transfer(id);
-      repeat (random_range(0, 200)) @(posedge core_clk);
+    for (int trial = 0; trial < 3; trial++) begin
+      select_block(0);
+      ref_percent = 70;
+      fb_percent = 70;
+      write_plan_settings();
+      start_plan(1'b1);
+      traffic = random_range(20, 30000);
+      target = core_edge + traffic;
+      while (core_edge < target) begin
+        case (random_word() % 4)
+          0: id = issue(1'b1, MASK_ADDRESS + 12'(4 * random_range(0, 7)), random_word(), 3'd2, EXPECT_OKAY);
+          1: id = issue_read(COEF_ADDRESS + 12'(4 * random_range(0, 47)), EXPECT_OKAY, 32'h0, 32'h0);
+          2: id = issue_read(12'(random_word()), EXPECT_EITHER, 32'h0, 32'h0);
+          default: id = issue(1'b1, 12'(random_word()) | 12'h010, random_word(), 3'(random_word()), EXPECT_EITHER);
+        endcase
+        wait_transfer(id);
+        repeat (random_range(0, 200)) @(posedge core_clk);
+      end
+      note($sformatf("both resets at their minimum lengths after %0d core cycles of traffic", traffic));
+      inject_after_core_reset = 1'b1;
+      both_reset_pulse(16, 4);
+      ref_mode = STREAM_QUIET;
+      fb_mode = STREAM_QUIET;
+      ref_percent = 100;
+      fb_percent = 100;
+      first_cycle_access();
+      after_core_reset();
+      select_block(0);
+      run_plan(1'b1, 1'b0, 1'b1);
     end
-    note("both resets at their minimum lengths");
-    inject_after_core_reset = 1'b1;
-    both_reset_pulse(16, 4);
-    ref_mode = STREAM_QUIET;
-    fb_mode = STREAM_QUIET;
-    ref_percent = 100;
-    fb_percent = 100;
-    first_cycle_access();
-    after_core_reset();
-    select_block(0);
-    run_plan(1'b1, 1'b0, 1'b1);
   endtask
 
   // SETUP
@@ -1707,7 +1729,6 @@ module walvis_tb;
   task automatic initialize();
     errors = 0;
     core_edge = 0;
-    fabric_edge = 0;
     core_reset_request = 1'b1;
     fabric_reset_request = 1'b1;
     core_reset_1 = 1'b0;
@@ -1719,6 +1740,7 @@ module walvis_tb;
     fabric_judging = 1'b0;
     inject_after_core_reset = 1'b0;
     core_reset_start = -1.0e9;
+    core_release = 0.0;
     ref_mode = STREAM_NOISE;
     fb_mode = STREAM_NOISE;
     noise_percent = 30;
@@ -1768,12 +1790,13 @@ module walvis_tb;
     data_cycles = 0;
     readback_waits_max = 0;
     last_iteration_cycles = 0;
+    last_iteration_register = 0;
     largest_iteration_cycles = 0;
     largest_gram_cycles = 0;
     sync_offset = -1;
     for (int id = 0; id < QUEUE_SIZE; id++) begin
-      tr_started[id] = 1'b0;
-      tr_done[id] = 1'b0;
+      transfer_started[id] = 1'b0;
+      transfer_done[id] = 1'b0;
     end
 
     core_clk = 1'b0;
@@ -1846,13 +1869,13 @@ module walvis_tb;
       "workload": budget = 8;
       "masks": budget = 6;
       "saturation": budget = 4;
-      "singular": budget = 4;
+      "singular": budget = 6;
       "ahb": budget = 4;
       "core_reset": budget = 7;
       "fabric_reset": budget = 4;
       "start_handshake": budget = 18;
       "readback_handshake": budget = 4;
-      "both_resets": budget = 4;
+      "both_resets": budget = 6;
       "backpressure": budget = 5;
       "alignment": budget = 4;
       default: budget = 1;

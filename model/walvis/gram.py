@@ -2,7 +2,6 @@ from .fp32 import from_int_scaled
 
 LANES = 4
 BASES = 24
-PERIODS = 81
 GRAM_BASE = 32
 GRADIENT_BASE = 184
 

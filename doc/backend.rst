@@ -181,18 +181,16 @@ hold, SS    +26.1 ps     ``ahb_hwdata[20]`` to ``u_ahb.gain[20]``
 The slacks are on estimated wires after the tree, with the SDC read again.
 Repair after the tree added 299 buffers for setup and 733 for hold.
 
-The route stage stopped at global routing. The first global route overflows
-in the lane zone: the router counts 1,398 tracks across the edge of the area
-between banks 1 and 2 below 22.8 um, which 1,677 nets must cross, and 5% of
-the die asks for more than detailed routing can fill (141% at 226.9, 21.7
-um). The route stage therefore read no timing on the global routes. The
-congestion comes from the lower part of each lane band, where the bank's
-``rd_out`` pins (the lowest 37 um of the macro), the seven slice columns and
-the multiplier logic meet next to the die's south edge. The floorplan and
-the slice must relieve it, since no router setting adds tracks there.
+The first route stopped at global routing, with 1,677 nets to cross an edge
+of 1,398 tracks between banks 1 and 2 next to the south edge, where the
+banks' ``rd_out`` pins, the seven slice columns and the multiplier logic met.
+With the banks moved flush to the north edge (run r03), global routing has no
+edge short of tracks (tightest area 113%), detailed routing ends with no
+violation, and the flow's own routed timing is +36.2 ps of setup at SS on
+core_clk and +6.9 ps of hold at FF.
 
-Not yet run on the integrated RTL: detailed routing, finish and the clock
-report. The clock report was seen to fail on a layout whose gated trunk nets
+Finish wrote the GDS, netlist, DEF, SPEF and the picture from the routed
+layout of run r03. The clock report was seen to fail on a layout whose gated trunk nets
 had 138 ps of slew at the typical corner, and on a copy of the final DEF in
 which one reference port register was hung on the clock root (242 ps from the
 mean).

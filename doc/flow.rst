@@ -68,7 +68,7 @@ height is then rounded to whole rows and the width to whole sites. The margin
 of 2.16 um is a multiple of the M4 pitch (48 nm) and of the row height, so
 that a macro flush with the core edge has its pins on M4 tracks. The banks are
 84 um tall, so the floorplan stops if the core comes out under 85 um. At
-95.58 um it leaves 11.6 um of rows above each bank.
+95.58 um it leaves 11.6 um of rows below each bank.
 
 Macros and bands
 ----------------
@@ -89,16 +89,20 @@ column      transform buffers A (north) and B (south),  77.0
             MY, facing the transform engine
 transform   transform engine, rotator                   94.8 to 145.8
 lane 0      lane 0 and the Gram control                 145.8 to 176.4
-column      bank 0, R0, flush south                     177.5
+column      bank 0, R0, flush north                     177.5
 lanes 1-3   one lane band beside each bank's pins       195.3 to 282.1
-columns     banks 1 to 3, R0, flush south               212.7, 248.0, 283.2
+columns     banks 1 to 3, R0, flush north               212.7, 248.0, 283.2
 solver      solver, coefficient stream and shadow       301.0 to 379.6
 column      solver memories 0 (north) and 1 (south),    380.7, flush east
             R0, facing the solver
 ==========  ==========================================  =====================
 
 Each bank stands upright with its pins on M4 facing its own lane, so the read
-data of bank L goes straight into lane L. The broadcast bus crosses the banks
+data of bank L goes straight into lane L. The banks are flush with the north
+edge, which leaves the 11.6 um channel along the south edge, beside their
+``rd_out`` pins (the lowest 37 um of the macro) and the slice columns, for the
+east-west buses. Flush with the south edge, the pins and columns sat against
+the die edge and global routing overflowed between the banks (run r03). The broadcast bus crosses the banks
 on M6 and above, which the fakeram obstructions leave free. The solver
 memories are flush with the east edge, one at each long edge, so that no gap
 leaves short rows. Rows are cut 1.08 um around every macro. Beside each

@@ -7,6 +7,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -clock -layer M5
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so that no port drives logic straight from the pin.
+buffer_ports -inputs -outputs
+
 # PLACEMENT
 global_placement -timing_driven -density 0.65 -random_seed 1
 estimate_parasitics -placement

@@ -62,6 +62,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach flop $core {
     if {[lindex $flop 3] >= $middle} { lappend upper $flop } else { lappend lower $flop }
   }
+
+  # The last fabric_clk flop feeds the lockup latch, which a synchronizer's first stage must not.
+  set turns 0
+  while {$turns < [llength $fabric] && [regexp {\.stage1$} [regsub {\$.*$} [plain [[lindex $fabric end 0] getName]] {}]]} {
+    set fabric [linsert [lrange $fabric 0 end-1] 0 [lindex $fabric end]]
+    incr turns
+  }
   set order [concat $fabric [lsort -integer -index 2 $upper] [lsort -integer -decreasing -index 2 $lower]]
 
   # A chain must not end on the first stage of a synchronizer.

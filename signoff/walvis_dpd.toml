@@ -101,3 +101,14 @@ reason = "readback index held from the request until its acknowledge falls; load
 scheme = "qualified"
 from = ["u_cdc.rb_data"]
 reason = "readback word held from the acknowledge to the next request; the slave samples it once u_cdc.u_rb_ack_sync shows the acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] selects a transfer"

@@ -114,7 +114,10 @@ case            iterations
                 magnitudes, the transform, the rotation and the coefficients
 ``singular``    bin 0 only, constant ``x = y = 16384``, DAMPING 0, so the
                 second pivot is zero and the step is rejected, then the same
-                chain with workload stimulus and an accepted step
+                chain with workload stimulus and an accepted step, a step
+                rejected by a NaN STEP after every pivot was accepted (with
+                RESTART, so ``(1, 0, ..., 0)`` is streamed and the stored set
+                kept), and an accepted step from the kept set
 ``short``       two iterations of chain 0 with a 32-bin mask
 ==============  ==========================================================
 

@@ -128,14 +128,29 @@ Pins on the north and south edges are on M5 and those on the west edge on M4.
 Power grid
 ----------
 
-The rails are on M1 and M2 along the rows. M5 straps (0.12 um, 4.32 um pitch)
-connect the rails and cross the macros, where a macro grid adds M5 straps at
-2.16 um onto the fakeram M4 supply pins. The straps reach an M8/M9 mesh of
-1.6 um straps at a 10.8 um pitch, whose M9 straps are the block's supply pins.
-M6 and M7 carry no straps and stay free for signals. The upper via stacks
-take a wider cut pitch (78 nm up to M8, 114 nm between M8 and M9), because the
-default arrays break the deck's cut spacing. The stage stops if any cell or
-macro has a supply pin off VDD or VSS, or if either net falls into parts.
+The rails are on M1 and M2 along the rows. Every layer from M5 up carries
+straps across the one below it, so each via array lands on two straps:
+
+=====  ==========  ======  =========  ========================================
+layer  direction   width   pitch      role
+=====  ==========  ======  =========  ========================================
+M5     vertical    0.12    4.32       rails and macro straps up to M6
+M6     horizontal  0.288   10.8       M5 to M7
+M7     vertical    0.544   21.6       M6 to M8
+M8     horizontal  1.6     10.8       mesh
+M9     vertical    1.6     10.8       mesh and the block's supply pins
+=====  ==========  ======  =========  ========================================
+
+Widths and pitches are in um, and each pitch holds one VDD and one VSS strap.
+A macro grid adds M5 straps at 2.16 um onto the fakeram M4 supply pins and
+joins them to the core grid's M6. The vias from M6 up take a cut pitch of
+78 nm (114 nm between M8 and M9), because the default arrays break the deck's
+cut spacing. The first grid (runs r03 and r04) stacked vias from M5 straight
+to M8 and kept M6 and M7 free for signals, but each stack left an M6 landing
+1.54 um tall, over the deck's 640 nm, and V7 cuts without end enclosure
+(run r04, DRC). M6 and M7 straps take about 5% and 3% of their layers'
+tracks. The stage stops if any cell or macro has a supply pin off VDD or VSS,
+or if either net falls into parts.
 
 Scan
 ----

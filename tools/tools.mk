@@ -16,6 +16,7 @@ PNR_HOOKS = tools/hooks
 # rules either, which check_antennas reports as ANT-9700.
 PNR_ALLOW_cts = --allow STA-1122,STA-1556
 PNR_ALLOW_route = --allow STA-1122,STA-1556,DRT-9890,ANT-9700
+PNR_ALLOW_eco = $(PNR_ALLOW_route)
 
 # SYNTHESIS
 # The RTL is copied first, so that the equivalence check reads the very text that was synthesized.

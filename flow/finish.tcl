@@ -7,8 +7,8 @@ file mkdir $final
 read_lef $tech_lef
 foreach file $cell_lefs { read_lef $file }
 foreach file $macro_lefs { read_lef $file }
-read_def $flow_dir/route/walvis_dpd.def
-file copy -force $flow_dir/route/walvis_dpd.def $final/walvis_dpd.def
+read_def $flow_dir/eco/walvis_dpd.def
+file copy -force $flow_dir/eco/walvis_dpd.def $final/walvis_dpd.def
 
 # NETLIST
 # Taps, decaps and fillers hold no logic and stay out of the netlist.

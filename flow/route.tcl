@@ -2,29 +2,10 @@ source flow/load.tcl
 set stage route
 file mkdir $flow_dir/$stage
 
-# LIBRARIES BY CORNER
-define_corners slow fast
-foreach {scene corner} {slow SS fast FF} {
-  foreach file [kit_liberty $corner $flavors] { read_liberty -corner $scene $file }
-}
-# The fakeram views are typical only and serve both corners. The fast corner reads a copy under its
-# own library name, since a second library of the same name is refused.
-foreach file $macro_libs {
-  read_liberty -corner slow $file
-  set name [file rootname [file tail $file]]
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set copy $flow_dir/$stage/${name}_fast.lib
-  set channel [open $copy w]
-  puts -nonewline $channel [regsub "library\\s*\\(\\s*$name\\s*\\)" $text "library (${name}_fast)"]
-  close $channel
-  read_liberty -corner fast $copy
-}
+source flow/scenes.tcl
+read_corner_libraries $stage
 read_db $flow_dir/cts/walvis_dpd.odb
-set ::clock_tree_built 1
-read_sdc $env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_modes
 source $rc_file
 
 # SETTINGS
@@ -37,12 +18,6 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set taps_before [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^TAPCELL}]]
-
-proc worst_slack {side} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} { stop "no $side path is timed" }
-  get_property [lindex $paths 0] slack
-}
 
 # GLOBAL ROUTE
 # An overflowing route stops the run here, with the congestion report, before detailed routing.
@@ -80,26 +55,7 @@ if {[worst_slack max] < -20.0 || [worst_slack min] < 0.0} {
 }
 
 # SLICE SLOTS
-# Every scripted register must stand within 1 um of the slot that the slice gave it.
-set slots [open $flow_dir/slice/slots.tsv]
-set off {}
-set checked 0
-while {[gets $slots line] >= 0} {
-  lassign [split $line \t] name column lane slot_x slot_y
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    lappend off "$name is gone"
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set distance [expr {hypot(double($x) / $dbu - $slot_x, double($y) / $dbu - $slot_y)}]
-  if {$distance > 1.0} { lappend off [format "%s is %.2f um from its slot" $name $distance] }
-  incr checked
-}
-close $slots
-if {$checked == 0} { stop "the slice gave no slots" }
-if {[llength $off] > 0} { stop "[llength $off] scripted registers left their slots: [lrange $off 0 4]" }
-puts "slice: $checked registers within 1 um of their slots"
+check_slots
 
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/$stage/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
@@ -111,24 +67,13 @@ set antennas [check_antennas -report_file $flow_dir/$stage/antenna.rpt]
 if {$antennas > 0} { stop "$antennas antenna violations, see $flow_dir/$stage/antenna.rpt" }
 
 # FILL
-# Each gap takes fill of its neighbours' threshold voltage, so both flavors are offered.
-set fillers {}
-foreach flavor $flavors {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_[string index $flavor 0]
-  }
-}
-filler_placement $fillers
-global_connect
+place_fill
 check_placement -verbose
 set taps_after [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^TAPCELL}]]
 if {$taps_after != $taps_before} { stop "taps went from $taps_before to $taps_after" }
 
 # ROUTING FAULTS
-detailed_route -check_only -output_drc $flow_dir/$stage/drc_final.rpt
-set channel [open $flow_dir/$stage/drc_final.rpt]
-set violations [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+set violations [count_routing_faults $flow_dir/$stage/drc_final.rpt]
 set report [open $flow_dir/$stage/routing.rpt w]
 puts $report "router violations $violations"
 close $report
@@ -140,15 +85,7 @@ save_stage $stage
 # TIMING ON EXTRACTED WIRES
 # The database and DEF are written first, since extraction drops the router's patches from the session.
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-set report [open $flow_dir/$stage/slack.rpt w]
-foreach scene {slow fast} {
-  foreach side {max min} {
-    set paths [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack]
-    set path [lindex $paths 0]
-    puts $report [format "%s %s worst %.1f ps: %s -> %s" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
-      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  }
-}
-close $report
+write_spef $flow_dir/$stage/walvis_dpd.spef
+report_scenes $flow_dir/$stage/slack.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $flow_dir/$stage/setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $flow_dir/$stage/hold.rpt

@@ -14,6 +14,7 @@ help:
 	@echo "lint           lint the RTL"
 	@echo "ci             what CI runs on every landing"
 	@echo "signoff        full rebuild to GDS and the whole sign-off"
+	@echo "handoff        abstract, timing views and copies for chip integration"
 
 # MODEL AND VECTORS
 
@@ -42,6 +43,7 @@ include tools/tools.mk
 include tools/checks.mk
 -include Makefile.flow
 -include Makefile.backend
+-include Makefile.handoff
 
 # CI
 
@@ -54,7 +56,7 @@ ci: check-model check-vectors unit fourstate-rtl ci-function ci-layout
 
 # SIGNOFF
 # The whole run rebuilds the layout to GDS first, then the project's own checks, then the command.
-signoff: finish clock-report checks check-floorplan
+signoff: finish clock-report checks check-floorplan handoff
 	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/walvis_dpd
 
 clean:

@@ -56,8 +56,9 @@ ci: check-model check-vectors unit fourstate-rtl ci-function ci-layout
 
 # SIGNOFF
 # The whole run rebuilds the layout to GDS first, then the project's own checks, then the command.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: finish clock-report checks check-floorplan handoff
-	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/walvis_dpd
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/walvis_dpd
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/vectors

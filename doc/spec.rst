@@ -443,3 +443,25 @@ The rotator, the solver and the broadcast are the units furthest above the
 plan. The rotator needs two 16-bit complex multipliers to keep two kept bins
 every three cycles, the solver carries five thread states and the 864-bit
 shadow, and the broadcast holds a full 128-bit word at every lane.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0dde0af``, the last commit that changed
+``rtl/``. The first full pass (runs r03 and r04) asked for no RTL change:
+its failures lie in the layout scripts, the constraints and the sign-off
+configuration. From the freeze on, a change to ``rtl/`` needs a reason from a
+sign-off report, a review finding or a failing test, and it is named in the
+commit that makes it. Coverage and mutants run in CI on every landing.
+
+The outline that 52% utilization of the scan-inserted netlist gives
+(Walvis-DPD layout flow, section Outline) is fixed with the RTL:
+
+=================  ==================
+quantity           value
+=================  ==================
+die                399.60 x 99.90 um
+core               395.28 x 95.58 um
+core origin        (2.16, 2.16) um
+die_area_um2       39,920.04
+=================  ==================

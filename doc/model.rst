@@ -119,6 +119,11 @@ case            iterations
                 RESTART, so ``(1, 0, ..., 0)`` is streamed and the stored set
                 kept), and an accepted step from the kept set
 ``short``       two iterations of chain 0 with a 32-bin mask
+``rounding``    constant samples (bin 0 only) with ``|x|^2`` three below the
+                midpoint of the m1 rounding and ``g*y`` one above the midpoint
+                of the gy rounding, then two iterations of chain 1 on the same
+                samples with STEP 655,360 and -655,360, so that the third
+                iteration streams the rounding error of the second
 ==============  ==========================================================
 
 The generator prints the error power of each iteration over the kept bins,

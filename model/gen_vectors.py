@@ -219,6 +219,31 @@ def short():
     case.write()
 
 
+def rounding():
+    # Constant samples keep only bin 0 and repeat one rounding in all 256 samples.
+    # |x|**2 ends 3 below the midpoint of the m1 rounding, the nearest that a sum of
+    # two squares gets, and g*y ends 1 above the midpoint of the gy rounding, so a sum
+    # that is a few units off rounds the other way.
+    case = Case('rounding')
+    x = [(-19882, -18309)] * SAMPLES
+    y = [(-9131, 5056)] * SAMPLES
+    g = (-5315, -4525)
+    assert (x[0][0] ** 2 + x[0][1] ** 2) % (1 << 15) == (1 << 14) - 3
+    assert (g[0] * y[0][0] - g[1] * y[0][1]) % (1 << 14) == (1 << 13) + 1
+    gain = (g[0] & 0xFFFF, g[1] & 0xFFFF)
+    case.run(settings(1, 2.0 ** -12, 1.0, gain, 0, 1), x, y)
+
+    # The same samples twice on one chain, with STEP and then -STEP. The second update
+    # takes back the product that the first added, so it streams the rounding error of
+    # the first and the low bits of the stored FP32 set reach the port. The short
+    # significand of the step puts many of these products on a tie.
+    step = 1.25 * 2.0 ** 19
+    case.run(settings(1, 2.0 ** -12, step, gain, 1, 1), x, y)
+    result = case.run(settings(1, 2.0 ** -12, -step, gain, 1, 0), x, y)
+    assert not result['rejected']
+    case.write()
+
+
 def main():
     global output_folder
     parser = argparse.ArgumentParser()
@@ -229,6 +254,7 @@ def main():
     saturation()
     singular()
     short()
+    rounding()
 
 
 if __name__ == '__main__':

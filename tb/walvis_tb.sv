@@ -1868,7 +1868,7 @@ module walvis_tb;
     case (test_name)
       "workload": budget = 8;
       "masks": budget = 6;
-      "saturation": budget = 4;
+      "saturation": budget = 8;
       "singular": budget = 6;
       "ahb": budget = 4;
       "core_reset": budget = 7;
@@ -1906,7 +1906,10 @@ module walvis_tb;
     case (test_name)
       "workload": test_workload();
       "masks": test_vectors("masks", 35);
-      "saturation": test_vectors("saturation", 0);
+      "saturation": begin
+        test_vectors("saturation", 0);
+        test_vectors("rounding", 0);
+      end
       "singular": test_singular();
       "ahb": test_ahb();
       "core_reset": test_core_reset();

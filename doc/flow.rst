@@ -136,7 +136,7 @@ layer  direction   width   pitch      role
 =====  ==========  ======  =========  ========================================
 M5     vertical    0.12    4.32       rails and macro straps up to M6
 M6     horizontal  0.288   10.8       M5 to M7
-M7     vertical    0.544   21.6       M6 to M8
+M7     vertical    0.544   10.8       M6 to M8
 M8     horizontal  1.6     10.8       mesh
 M9     vertical    1.6     10.8       mesh and the block's supply pins
 =====  ==========  ======  =========  ========================================
@@ -148,8 +148,11 @@ joins them to the core grid's M6. The vias from M6 up take a cut pitch of
 cut spacing. The first grid (runs r03 and r04) stacked vias from M5 straight
 to M8 and kept M6 and M7 free for signals, but each stack left an M6 landing
 1.54 um tall, over the deck's 640 nm, and V7 cuts without end enclosure
-(run r04, DRC). M6 and M7 straps take about 5% and 3% of their layers'
-tracks. The stage stops if any cell or macro has a supply pin off VDD or VSS,
+(run r04, DRC). M6 and M7 straps take about 5% and 10% of their layers'
+tracks. With M7 at a 21.6 um pitch (run r05) some macros had no M7 strap
+above them, and the drop at the fakeram supply pins rose to 1.8% on VSS
+(12.6 mV at ``u_buffer_b``) against 0.5% with the stacked vias. At 10.8 um
+every macro has an M7 pair above it. The stage stops if any cell or macro has a supply pin off VDD or VSS,
 or if either net falls into parts.
 
 Scan

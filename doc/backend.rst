@@ -14,16 +14,19 @@ cts            SRAM clock pins off the tree, both clock trees, SRAM taps,
                fabric tree delay, port budgets against the built tree,
                setup and hold repair at the slow and fast corners,
                legalization, slot check
-route          global route, repair on global routes, detailed route,
-               antenna check, fill, routing fault count, extracted timing
+route          global route, repair on global routes in both modes,
+               detailed route, antenna check, fill, routing fault count,
+               extracted timing and parasitics
+eco            hold repair on extracted wires in both modes, routing of the
+               touched nets, fill, slot check, routing fault count
 finish         final DEF, netlist without physical cells, SPEF, GDS merge,
                layout picture
 clock-report   clock figures on the final layout at SS, TT and FF in both
                modes, with the slew and port-register checks
 =============  ==============================================================
 
-The targets are ``make cts``, ``make route``, ``make finish`` and ``make
-clock-report``. The finished views are written to ``build/flow/final``, where
+The targets are ``make cts``, ``make route``, ``make eco``, ``make finish``
+and ``make clock-report``. The finished views are written to ``build/flow/final``, where
 the sign-off configuration reads the DEF and the GDS.
 
 Clock plan
@@ -108,9 +111,15 @@ adjustment of 0.25.
 
 * A global route that overflows stops the stage before detailed routing, with
   the congestion report in ``build/flow/route/congestion.rpt``.
+* The stage times the functional mode (the flow's SDC) and shift mode
+  (``constraints/shift.sdc``) side by side, each at the slow and fast corner.
+  Shift mode refers the scan inputs to the mean arrival over both trees,
+  which is earlier than the fabric tree's own, and the functional SDC can't
+  express that. Without it, the first stage of some chains came out 3 ps short
+  of hold at sign-off (run r05).
 * Timing is read on the global routes. Where setup or hold misses a margin of
-  5 ps, design, setup and hold repair run on them and the changed nets are
-  routed again.
+  5 ps in either mode, design, setup and hold repair run on them and the
+  changed nets are routed again.
 * Detailed routing starts only when setup misses by at most 20 ps and hold
   is met on the global routes, since detailed routing gains some 20 to 45 ps
   of setup on this kit.
@@ -121,8 +130,26 @@ adjustment of 0.25.
   takes fill of its neighbours' flavor. The taps are counted before and after.
 * Any routing fault left by the router stops the stage.
 * The database and DEF are written before extraction, and the stage then
-  reports setup and hold on extracted wires at the slow and fast corners
-  (``build/flow/route/slack.rpt``).
+  reports setup and hold on extracted wires for every mode and corner
+  (``build/flow/route/slack.rpt``) and writes the SPEF for the ECO.
+
+Hold ECO
+--------
+
+Global routes read hold up to 15 ps better than the extracted wires on the
+scan inputs, so the last hold misses are mended on the routed database by
+``flow/eco.tcl``. It reads the routing stage's SPEF, and where any mode and
+corner has less than 10 ps of hold it removes the fill, locks every placed
+cell, runs hold repair with a margin of 10 ps and legalizes only the new
+cells. The wires of every net on a new or resized cell are destroyed and
+routed again, and fill, the slot check and the routing fault count follow as
+in routing. The margin covers the 3 to 6 ps by which sign-off's extraction
+read these paths worse than the router's (run r05).
+
+On the layout of run r05 the ECO found 10 ends short of the margin, the worst
+at -13.5 ps in shift mode at SS, inserted 675 hold buffers (near misses are
+padded to the margin too) and routed 1,329 nets again in 33 s. The routed
+database and the finished views come from ``build/flow/eco``.
 
 Clock report
 ------------

@@ -12,6 +12,12 @@ r02    detailed placement          0dde0af          +46.2  0    n/r   n/r       
 r03    global route, overflow      92f26e5          +2.6   0    +10   1,677     n/r  n/r
 r03    detailed route, banks N     6241a6b          +36.2  0    +6.9  0         0    n/r
 r04    whole sign-off              6241a6b          +42.3  0    -73   0         497  11,923
+r05    sign-off, DRC and slack     0319d8a          +30.1  0    -3.5  0         0    n/r
+r05    whole sign-off, PASS        59ebce1          +22.9  0    +9.5  0         0    12,088
+r06    whole sign-off, PASS        a58b1ab          +14.5  0    +8.3  0         0    12,095
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
-n/a: not applicable to the stage. n/r: not reached at that stage.
+n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
+hold is the worst of both modes and every corner, and WNS is the worst setup
+at SS in functional mode. ``signoff.csv`` is written by the sign-off command
+(``make signoff SIGNOFF_ARGS=--record``) and holds the figures of run r06.

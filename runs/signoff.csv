@@ -1,0 +1,16 @@
+name,figure,value
+walvis_dpd,bench_gram_cycles,10371
+walvis_dpd,bench_iteration_cycles,33272
+walvis_dpd,cell_area_um2,12094.6
+walvis_dpd,core_area_um2,37780.9
+walvis_dpd,die_area_um2,39920
+walvis_dpd,excepted_endpoints,892
+walvis_dpd,exceptions,6
+walvis_dpd,hold_slack_ns,0.008325
+walvis_dpd,max_delays_ns,1
+walvis_dpd,period_ns,1
+walvis_dpd,power_mw,65.3775
+walvis_dpd,setup_slack_ns,0.014455
+walvis_dpd,synth_cells,69516
+walvis_dpd,timed_endpoints,57796
+walvis_dpd,wire_length_um,695671

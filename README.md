@@ -15,28 +15,37 @@ clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 
 ## Status
 
-The design is **not signed off**. The layout reaches GDS and the whole
-sign-off run has been made on it (run r04); the checks that it failed, and
-every other open item, are listed in `signoff/pending` and in the table
-below. The RTL is not frozen yet.
+The design is **signed off**: the whole sign-off run of `make signoff` gave
+SIGNOFF PASS on commit a58b1ab (run r06, `runs/r06_signoff_pass.rst`), with
+the project's own checks passing in the same run. The RTL is frozen (see the
+specification, section RTL freeze), and the outline is die 399.60 x 99.90 um,
+core 395.28 x 95.58 um. Six mutants of the sign-off draw survive without a
+killing test; they are listed in `signoff/pending` with the reason for each.
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and
+the slice script) are built by `make handoff` into `build/handoff`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | r01, 0dde0af |
-| iteration_cycles (workload) | 36,000 | 33,272 | r01, 0dde0af |
-| gram_cycles (workload) | 10,375 | 10,371 | r01, 0dde0af |
-| RTL lines and branches covered | 90% | passed | r01, 0dde0af |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | r01, 0dde0af |
-| outline | 4:1, 52% at the floorplan | 399.60 x 99.90 um die, 52.09% | r02, 0dde0af |
-| placed setup slack, SS, core_clk | -50 ps (trial) | +46.2 ps | r02, 0dde0af |
-| SLVT share of cells | 35% | 0% | r02, 0dde0af |
-| core_clk skew, SS | sign-off clocks check | 10.3 ps | r03, 6241a6b |
-| clock-pin slew at TT | 60 ps | 49 ps | r03, 6241a6b |
-| routed setup and hold, every mode and corner | 0 | setup +42.3 ps; hold -72.8 ps in shift mode | r04, 6241a6b |
-| LVS, IR drop, routing, gate-level simulation, equivalence | sign-off | passed | r04, 6241a6b |
-| DRC | no marker beyond a stock block | 497 markers on power-grid via stacks | r04, 6241a6b |
+| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | r06, a58b1ab |
+| iteration_cycles (workload) | 36,000 | 33,272 | r06, a58b1ab |
+| gram_cycles (workload) | 10,375 | 10,371 | r06, a58b1ab |
+| RTL lines and branches covered | 90% | 99.4%, 98.8% | r06, a58b1ab |
+| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | r06, a58b1ab |
+| outline | 4:1, 52% at the floorplan | 399.60 x 99.90 um die, 52.09% | r06, a58b1ab |
+| setup slack, every mode and corner | 0 | +14.5 ps (SS, functional) | r06, a58b1ab |
+| hold slack, every mode and corner | 0 | +8.3 ps (FF, shift) | r06, a58b1ab |
+| clock-pin slew at TT | 60 ps | 33.3 ps (own report), 31.6 ps (sign-off) | r06, a58b1ab |
+| port-register skew, core_clk | 50 ps | 8.0 ps (SS) | r06, a58b1ab |
+| static IR drop per rail | 3% | 1.03% (VDD) | r06, a58b1ab |
+| SLVT share of cells | 35% | 0% | r06, a58b1ab |
+| DRC | no marker beyond a stock block | none beyond the stock cells' | r06, a58b1ab |
+| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | r06, a58b1ab |
+| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM views | r06, a58b1ab |
+
+Power, IR drop and every SRAM path rest on the fakeram views, which are
+typical only, and are estimates.
 
 ## Repository
 
@@ -64,5 +73,6 @@ It needs the installed `signoff` command (the project's sign-off, which the
 repository does not contain), Verilator, Python 3 with NumPy, OpenROAD and
 the tools listed in `tools/README.rst`. `make help` lists the other targets,
 among them the unit testbenches (`make unit`), the flow stages (`make synth`,
-`make place`, `make route`, `make finish`) and the full rebuild with the whole
-sign-off and the project's own checks (`make signoff`).
+`make place`, `make route`, `make eco`, `make finish`), the hand-off views
+(`make handoff`) and the full rebuild with the whole sign-off and the
+project's own checks (`make signoff`).

@@ -166,7 +166,10 @@ SPEF, once for each mode (func, shift) and corner (SS, TT, FF), and writes
 * the slew at every pin of the clock network, with the pins over 60 ps.
 
 A session fails when a port register lies more than 30 ps from its clock's
-mean, when a clock pin is over 60 ps at the typical corner, when an arrival or
+mean, when a clock pin is over 60 ps at the typical corner, when an SRAM clock
+pin leads its registers by less than 50 ps or more than 100 ps at the typical
+corner (the window scales with the corner, so SS reads up to about 105 ps and
+FF down to about 50 ps on this layout), when an arrival or
 slew can't be read, or when the DEF or SPEF is missing. The make target passes
 only if all six sessions end with PASS. In shift mode the timer passes no
 rising edge through a clock gate whose test enable is held at 1, so the report
@@ -220,4 +223,5 @@ Finish wrote the GDS, netlist, DEF, SPEF and the picture from the routed
 layout of run r03. The clock report was seen to fail on a layout whose gated trunk nets
 had 138 ps of slew at the typical corner, and on a copy of the final DEF in
 which one reference port register was hung on the clock root (242 ps from the
-mean).
+mean). The SRAM lead check failed on a copy of the script with the window cut
+to 50 to 60 ps, for eight of the nine macros at TT (run r06 layout).

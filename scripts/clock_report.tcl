@@ -7,7 +7,7 @@ set report_file $env(CLOCK_REPORT)
 
 set slew_limit 60.0            ;# ps at every clock pin, typical corner
 set port_limit 30.0            ;# ps between a port register and its clock's mean arrival
-set early_least 50.0           ;# SRAM clock lead over its registers
+set early_least 50.0           ;# ps of SRAM clock lead over its registers, typical corner
 set early_most 100.0
 
 set failures {}
@@ -221,8 +221,12 @@ foreach iterm $sram_pins {
   }
   set times [dict values $neighbours]
   set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [lindex [rise_arrival [sta_pin $iterm]] 1]}]
-  set mark [expr {$lead < $early_least || $lead > $early_most ? "  outside 50 to 100" : ""}]
-  puts $report [format "%-28s %10d %9.1f%s" [plain [$inst getName]] [dict size $neighbours] $lead $mark]
+  puts $report [format "%-28s %10d %9.1f" [plain [$inst getName]] [dict size $neighbours] $lead]
+
+  # The window holds at the typical corner; the lead scales with the corner's delays.
+  if {$corner eq "TT" && ($lead < $early_least || $lead > $early_most)} {
+    fail [format "%s leads its registers by %.1f ps, outside %.0f to %.0f" [plain [$inst getName]] $lead $early_least $early_most]
+  }
 }
 
 # SLEW ON THE CLOCK TREE

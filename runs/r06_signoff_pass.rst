@@ -49,6 +49,11 @@ gives the scan ports in that mode. The worst hold is ``scan_in[4]`` to
 route of this layout had no edge short of tracks, and detailed routing and
 the ECO ended with no router violation.
 
+A fresh clone of commit 62c6ffb, built with ``make finish`` in its own build
+folder in 4.5 minutes, gave a routed DEF identical to this run's (sha256
+c398bfc0...) and a GDS with the same layout (klayout's layout comparison; the
+files differ only in their time stamps).
+
 Not covered
 -----------
 

@@ -50,7 +50,7 @@ include tools/checks.mk
 ci-function:
 	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-ci-layout: synth place eqcheck early check-floorplan
+ci-layout: synth place equivalence early check-floorplan
 
 ci: check-model check-vectors unit fourstate-rtl ci-function ci-layout
 

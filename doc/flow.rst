@@ -33,7 +33,7 @@ detail_place   timing repair, legalization, slot check, reports        13 s
 =============  ======================================================  ======
 
 Times are wall-clock on four threads, from ``build/flow/times.txt`` of the
-first run on the integrated RTL. On the same layout ``make eqcheck`` takes
+first run on the integrated RTL. On the same layout ``make equivalence`` takes
 about 25 s, ``make early`` about 2.5 minutes and ``make check-floorplan``
 about 45 s, so the flow and its checks stay within five minutes of CI.
 

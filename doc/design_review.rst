@@ -54,7 +54,8 @@ S5 from the second.
      - medium
      - SRAM clock pins are tapped 50 to 100 ps early on the register tree.
        5,500 cells are planned for the tree, hold and repair.
-     - clock tree run record
+     - clock report at TT, which fails outside the window (run r06: 55.8 to
+       77.8 ps)
    * - R6
      - A two-stage reset synchronizer keeps the AHB slave in reset at the first
        address phase after ``fabric_rst_n`` rises.

@@ -71,3 +71,7 @@ max = 36000
 [[goal]]
 figure = "bench_gram_cycles"
 max = 10375
+
+[[goal]]
+figure = "die_area_um2"
+max = 39920.1

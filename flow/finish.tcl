@@ -20,6 +20,23 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $final/walvis_dpd.v
 
+# VIA RESISTANCE
+# The technology LEF gives the cuts no resistance, and the extraction would leave the vias out.
+# They take the platform's figures from setRC.tcl, which gives kilohms a cut.
+set tech [ord::get_db_tech]
+set channel [open $rc_file]
+set vias 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "no layer $name in the technology LEF" }
+    $layer setResistance [expr {$kilohms * 1000.0}]
+    incr vias
+  }
+}
+close $channel
+if {$vias == 0} { error "no via resistance in $rc_file" }
+
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules

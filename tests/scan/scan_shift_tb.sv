@@ -4,6 +4,8 @@ module scan_shift_tb;
 
   localparam int  CHAINS         = 16;
   localparam real SCAN_PERIOD    = 10.0;
+  localparam real DRIVE_AT       = 5.0;     // ns after a rising edge at the port
+  localparam real SAMPLE_AT      = 9.0;
   localparam int  MARGIN         = 8;       // cycles checked past the refill
   localparam int  FAILURES_SHOWN = 4;       // for each chain
 
@@ -98,8 +100,9 @@ module scan_shift_tb;
 
   // SHIFT
   // After edge k the chain output holds pattern bit k - length, which the first flop took
-  // length - 1 edges before, inverted once for each inverting stage. Outputs are sampled a
-  // quarter period after an edge and inputs change at the half period.
+  // length - 1 edges before, inverted once for each inverting stage. Inputs change at the half
+  // period, clear of both edges. Outputs are sampled 1 ns before the next edge, so that a timed
+  // run sees the value after the clock tree, the last flop and the wire to the port have settled.
 
   int checked [CHAINS];
   int wrong [CHAINS];
@@ -116,7 +119,10 @@ module scan_shift_tb;
 
     for (int cycle = 1; cycle <= cycles; cycle++) begin
       @(posedge scan_clk);
-      #(SCAN_PERIOD / 4.0);
+      #(DRIVE_AT);
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = pattern(chain, cycle);
+      #(SAMPLE_AT - DRIVE_AT);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (length[chain] == 0 || cycle < length[chain] || cycle > 2 * length[chain] + MARGIN)
           continue;
@@ -128,9 +134,6 @@ module scan_shift_tb;
             $display("chain %0d, cycle %0d: scan_out is %b, expected %b", chain, cycle, scan_out[chain], expected);
         end
       end
-      #(SCAN_PERIOD / 4.0);
-      for (int chain = 0; chain < CHAINS; chain++)
-        scan_in[chain] = pattern(chain, cycle);
     end
 
     report(cycles);

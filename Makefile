@@ -44,6 +44,7 @@ include tools/checks.mk
 -include Makefile.flow
 -include Makefile.backend
 -include Makefile.handoff
+-include Makefile.formal
 
 # CI
 
@@ -57,7 +58,7 @@ ci: check-model check-vectors unit fourstate-rtl ci-function ci-layout
 # SIGNOFF
 # The whole run rebuilds the layout to GDS first, then the project's own checks, then the command.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: finish clock-report checks check-floorplan handoff
+signoff: finish clock-report check-slots checks check-floorplan handoff margins picture
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/walvis_dpd
 
 clean:

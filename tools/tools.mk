@@ -51,3 +51,22 @@ define equiv_recipe
 	  || { tail -30 $(realpath $(BUILD))/flow/eqcheck.log; exit 1; }
 	tail -3 $(FLOW)/eqcheck.log
 endef
+
+# UNITS AND LANES
+# The flow's synthesis with every cell named by its instance path, for the count by unit, at
+# LANES_TRIAL lanes (4 is the design; 3 and 5 are the trials of the specification's Size section).
+# The netlist is a record only and feeds no stage.
+LANES_TRIAL ?= 4
+LANES_DIR = $(BUILD)/lanes/$(LANES_TRIAL)
+
+.PHONY: unit-cells
+unit-cells:
+	rm -rf $(LANES_DIR) && mkdir -p $(LANES_DIR)/rtl && cp --parents $(RTL_FILES) $(LANES_DIR)/rtl/
+	{ echo "read_rtl -parameter LANES=$(LANES_TRIAL)"; \
+	  echo "set_keep_hierarchy -all -across"; \
+	  echo "rename write_netlist write_flat_netlist"; \
+	  echo "proc write_netlist {args} { write_flat_netlist -paths {*}\$$args }"; \
+	  echo "set argv [list $(LANES_DIR)/out constraints/func.sdc $(addprefix $(LANES_DIR)/rtl/,$(RTL_FILES))]"; \
+	  echo "source tools/synth.tcl"; } > $(LANES_DIR)/synth.tcl
+	$(SYNTH) -e "source $(LANES_DIR)/synth.tcl" > $(LANES_DIR)/synth.log 2>&1 || { tail -20 $(LANES_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/unit_cells.py --split u_solver --split u_solver.u_core $(LANES_DIR)/out/walvis_dpd.v | tee $(LANES_DIR)/units.txt

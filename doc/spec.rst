@@ -208,15 +208,17 @@ second word from the lane's own bank, or an error word.
 
 The schedule has 81 periods of 128 cycles, one inner product a lane in each:
 
-======  ========================  ==============================  ==================
-period  broadcast                 lane L (L != source m)          lane m
-======  ========================  ==============================  ==================
-0-71    bank m, basis (4q + m),   own basis 4a+L with             own basis 4a+m
-        t = 18m + 3q + r          a = (q + r) mod 6 for L < m,    with
-        (m, q = 0..5, r = 0..2)   a = (q + 1 + r) mod 6 for L > m a = (q + r) mod 6
-72-74   none                      own bases 4i+L and 4(i+3)+L, i = t - 72
-75-80   error                     own basis 4a+L, a = t - 75, against E
-======  ========================  ==============================  ==================
+======  ========================  ==================================  ==================
+period  broadcast                 lane L (L != source m)              lane m
+======  ========================  ==================================  ==================
+0-71    bank m, basis (4q + m),   own basis 4a+L with                 own basis 4a+m
+        t = 18m + 3q + r          a = (q + r) mod 6 for L < m,        with
+        (m, q = 0..5, r = 0..2)   a = (q + 1 + r) mod 6 for L > m     a = (q + r) mod 6
+72-74   none                      own bases 4i+L and 4(i+3)+L,
+                                  i = t - 72
+75-80   error                     own basis 4a+L, a = t - 75,
+                                  against E
+======  ========================  ==================================  ==================
 
 Lane L sees the broadcast word one cycle after lane L-1, so the schedule is
 staggered by one cycle a lane and takes 81 x 128 + 3 = 10,371 cycles of
@@ -419,30 +421,132 @@ The plan put the block at about 46,500 cells from synthesis with scan and
 cells, 13,978 of them registers, and 74,627 cells placed before the clock
 tree and hold repair, with 11,233 um2 of standard cells against the planned
 7,300 um2. The planned size is corrected to about 75,000 cells placed before
-the clock tree, and the outline follows from it (Walvis-DPD layout flow, section Outline). The design was
-neither padded nor cut. The registers divide as follows, from the synthesized
-netlist:
+the clock tree, and the outline follows from it (Walvis-DPD layout flow,
+section Outline). The design was neither padded nor cut. The sign-off layout
+of run r06 places 78,333 cells.
 
-=============  =========  ==============================================
-unit           registers  main contents
-=============  =========  ==============================================
-u_solver       4,007      FMA pipeline, five thread states, shadow (864)
-u_lane (each)  831        operand words (256), products, accumulators
-u_rotate       1,696      two multipliers, four 128-bit bank collectors
-u_prodgen      1,155      four multipliers, squarer, sample windows
-u_fft          901        butterfly and multiplier pipeline
-u_ahb          762        settings and launch registers
-u_gram         725        schedule counters, converter, result words
-u_bcast        536        four 128-bit stage words and their control
-u_seq          520        settings copy, phase control, counters
-u_capture      296        port registers, pair and word buffers
-u_cdc          53         synchronizers, readback word
-=============  =========  ==============================================
+Cells by unit
+~~~~~~~~~~~~~
 
-The rotator, the solver and the broadcast are the units furthest above the
-plan. The rotator needs two 16-bit complex multipliers to keep two kept bins
-every three cycles, the solver carries five thread states and the 864-bit
-shadow, and the broadcast holds a full 128-bit word at every lane.
+The synthesized netlist divides as follows. The 69,525 cells include the nine
+SRAM macros, and each wrapper row holds its macro and the write-data and
+request gates that synthesis grouped with it. The lane rows include each
+lane's clock gate.
+
+=================  ======  =========  ===========  ==========
+unit               cells   registers  cells (um2)  SRAM (um2)
+=================  ======  =========  ===========  ==========
+u_solver           17,916  4,007      2,585.9
+u_rotate           9,982   1,696      1,459.5
+u_prodgen          6,340   1,155      921.2
+u_fft              4,918   901        721.4
+u_lane0            4,583   831        694.9
+u_lane1            4,599   831        694.9
+u_lane2            4,609   831        696.4
+u_lane3            4,614   832        697.3
+u_ahb              2,724   762        412.4
+u_gram             2,516   725        397.4
+u_bcast            2,226   536        326.5
+u_seq              1,324   520        238.4
+u_cdc              619     53         92.9
+u_capture          595     296        123.6
+top level          849     2          45.0
+u_cg_* (six)       11      0          1.8
+u_bank0 to 3       553     0          48.1         5,503.8
+u_cap_buffer       83      0          11.0         688.0
+u_buffer_a, b      166     0          17.8         688.0
+u_solver_mem0, 1   298     0          26.8         1,375.9
+total              69,525  13,978     10,213.6     8,255.6
+=================  ======  =========  ===========  ==========
+
+The multiply-add takes 5,158 of the solver's cells and the coefficient stream
+with its 864-bit shadow 3,530. The top level holds the reset retiming flops
+and the merging of the memory requests. The rotator, the solver and the
+broadcast are the units furthest above the plan. The rotator needs two 16-bit
+complex multipliers to keep two kept bins every three cycles, the solver
+carries five thread states and the shadow, and the broadcast holds a full
+128-bit word at every lane.
+
+Synthesis flattens the design and names only registers and macros after their
+unit, so the flow's netlist cannot be counted by unit. The table comes from a
+second synthesis of the same RTL and script that keeps the instance path of
+every cell in its name. It optimizes across the unit borders as the flow does,
+and it gives the same count of every cell type and the same area.
+``scripts/unit_cells.py`` counts such a netlist by the top-level instance of
+each cell, with areas from the kit's SS Liberty files. ``make unit-cells``
+runs both steps (run r07 describes them). The script stops on a cell that it
+cannot place in a unit, such as the 55,530 unnamed cells of the flow's netlist,
+and on a cell whose area it cannot find.
+
+Lanes
+~~~~~
+
+``LANES = 4`` is kept. The Gram and gradient schedule runs 324 inner products
+(300 Gram entries and 24 gradient entries) of 128 cycles, one a lane in each
+period. It therefore needs at least 324 / LANES periods, rounded up, and the
+stagger of one cycle a lane adds LANES - 1 cycles. At four lanes the schedule
+meets that bound (81 periods and 10,371 cycles). At three lanes the same
+construction balances with 96 broadcast, 4 own-bank and 8 gradient periods,
+each bank holding eight bases in its 256 words, for 108 periods. At five
+lanes 65 periods are the least that any placement of the bases allows. The
+Gram phase runs alone between the last rotation and the solve, so
+``iteration_cycles`` moves by the change in ``gram_cycles`` from the bench's
+33,272. The memory plan has one bank a lane beside the capture buffer, the two
+transform buffers and the two solver memories, which makes 5 + LANES macros.
+
+==================  ==============  ========  ========  ========
+figure              requirement     3 lanes   4 lanes   5 lanes
+==================  ==============  ========  ========  ========
+cells, synthesis                    62,717    69,525    76,300
+cells, placed       about 52,000    70,700    78,333    86,000
+SRAM macros         9               8         9         10
+gram_cycles         41,500 / LANES  13,826    10,371    8,324
+Gram budget                         13,833    10,375    8,300
+iteration_cycles    36,000          36,727    33,272    31,225
+==================  ==============  ========  ========  ========
+
+The four-lane figures are measured: the synthesis of the frozen RTL, the
+placed count of run r06 and the cycle counts of the workload bench run. The
+three-lane synthesis count is the trial synthesis of run r07, which drops one
+lane, one bank, one broadcast stage and the rotator's stores to the missing
+bank, 6,808 cells in all. A working three-lane engine would keep those stores
+(about 760 cells), because it still writes four taps a slot. The five-lane
+count adds the same 6,808 cells to the four-lane netlist, because the RTL
+does not build a fifth lane. The placed counts scale the synthesis counts by
+the ratio of run r06 (78,333 placed to 69,525).
+
+Five lanes miss the Gram budget by 24 cycles, however the bases are placed,
+and need a tenth macro. Three lanes keep the Gram budget by 7 cycles, but
+the iteration takes 36,727 cycles against the 36,000 that the requirements
+give at four lanes, and the memory plan changes to eight macros. Three lanes
+save 6,808 cells, about a tenth, which still leaves the block 36% above the
+planned 52,000 placed cells. The excess lies in the solver, the rotator and
+the product generator, whatever the lane count, so the count is set by the
+cycle budgets, and only four lanes meet them all.
+
+Power
+-----
+
+The sign-off power check gives 65.4 mW at TT for the workload run (run r06),
+from the routed layout with the switching activity of that run. Of this,
+13.2 mW is in the standard cells and 52.2 mW in the nine SRAM macros. The
+power of each macro is the sum of two parts:
+
+- its Liberty view at the workload's activity, 2.82 to 2.89 mW a macro and
+  25.7 mW in all, nearly all of it 2.69 mW of internal power and 0.13 mW of
+  leakage, the same for each of the three sizes;
+- the power that the sign-off limits give each macro (``power.macro_mw``),
+  4.0 mW for a 256x128 bank, 2.5 mW for a 256x64 memory and 1.5 mW for a
+  128x64 buffer, 26.5 mW in all.
+
+The static IR drop analysis loads the grid with the same instance powers,
+Liberty view and limit added, so it also totals 65.4 mW. Its macros draw 6.83
+to 6.89 mW a bank, 5.32 to 5.38 mW a 256x64 memory and 4.32 to 4.33 mW a
+128x64 buffer, and the worst drop is 7.2 mV (1.03%) on VDD at ``u_buffer_a``.
+The two analyses therefore rest on one SRAM power, and both are estimates.
+The SRAM views are typical only and give the same internal power at every
+size, the limits are flat figures a macro, and the activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 RTL freeze
 ----------

@@ -15,6 +15,7 @@ r04    whole sign-off              6241a6b          +42.3  0    -73   0         
 r05    sign-off, DRC and slack     0319d8a          +30.1  0    -3.5  0         0    n/r
 r05    whole sign-off, PASS        59ebce1          +22.9  0    +9.5  0         0    12,088
 r06    whole sign-off, PASS        a58b1ab          +14.5  0    +8.3  0         0    12,095
+r07    synthesis, LANES = 3 trial  27ca887          n/r    n/r  n/r   n/r       n/r  9,259 (synth)
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,

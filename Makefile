@@ -15,6 +15,11 @@ help:
 	@echo "ci             what CI runs on every landing"
 	@echo "signoff        full rebuild to GDS and the whole sign-off"
 	@echo "handoff        abstract, timing views and copies for chip integration"
+	@echo "margins        worst setup and hold by path group on the final layout"
+	@echo "picture        placement picture of the final layout"
+	@echo "check-slots    slice registers on their slots in the final layout"
+	@echo "unit-cells     synthesis counted by unit (LANES_TRIAL=3 for the trial)"
+	@echo "formal         equivalence proofs of the mutant survivors"
 
 # MODEL AND VECTORS
 

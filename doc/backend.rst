@@ -19,8 +19,8 @@ route          global route, repair on global routes in both modes,
                extracted timing and parasitics
 eco            hold repair on extracted wires in both modes, routing of the
                touched nets, fill, slot check, routing fault count
-finish         final DEF, netlist without physical cells, SPEF, GDS merge,
-               layout picture
+finish         final DEF, netlist without physical cells, SPEF with the
+               platform's via resistance, GDS merge, layout picture
 clock-report   clock figures on the final layout at SS, TT and FF in both
                modes, with the slew and port-register checks
 =============  ==============================================================
@@ -62,7 +62,11 @@ period) that the sign-off allows.
 In shift mode both clock ports carry ``scan_clk``, and the port registers of
 both trees are held to one mean arrival. The fabric tree is therefore delayed
 by a chain of buffers at its root until its mean arrival at the slow corner
-meets that of ``core_clk``.
+meets that of ``core_clk`` on the estimated wires of the clock tree stage.
+After routing and the hold ECO the fabric tree arrives later than
+``core_clk``, by 18 ps at SS, 8 ps at TT and 1 ps at FF on the final layout
+of run r08 (integration notes, section Clocks), which is inside the 50 ps that
+shift-mode port skew allows.
 
 SRAM clocks
 -----------
@@ -225,3 +229,90 @@ had 138 ps of slew at the typical corner, and on a copy of the final DEF in
 which one reference port register was hung on the clock root (242 ps from the
 mean). The SRAM lead check failed on a copy of the script with the window cut
 to 50 to 60 ps, for eight of the nine macros at TT (run r06 layout).
+
+Margins by path group
+---------------------
+
+``make margins`` times the final DEF and SPEF once for each mode (func,
+shift) and corner (SS, FF) with ``scripts/path_groups.tcl`` and writes the
+worst setup and hold path of every group, with slack, startpoint and endpoint,
+to ``build/flow/final/margins/MODE_CORNER.tsv``. ``scripts/margins_table.py``
+merges the four tables into ``margins.rst`` for the run record, with the
+whole-design worst slacks beside the sign-off report's and the worst core_clk
+register-to-register setup at SS, which is the margin on the clock target.
+The derates (5% on cells and wires, 10% on the fakeram arcs) and the clock
+uncertainty come from the mode's SDC, and the timer checks clock gates and
+recovery as sign-off does.
+
+================  ==========================================================
+group             paths
+================  ==========================================================
+lanes             core_clk registers into ``g_lane*``
+broadcast         core_clk registers into ``u_bcast``
+rotator           core_clk registers into ``u_rot*``
+transform         core_clk registers into ``u_fft``
+products          core_clk registers into ``u_prodgen``
+gram              core_clk registers into ``u_gram``
+solver            core_clk registers into ``u_solver``, the FMA included
+rest              core_clk registers into capture, sequencer, CDC, clock
+                  gates and lockup latches
+fabric            fabric_clk register to register
+core_to_fabric    the ``set_max_delay`` crossings, setup only because hold
+fabric_to_core    between the clocks is a false path
+sram_read         from the SRAM clock pins through ``rd_out``
+sram_write        into the SRAM address, data and enable pins
+ports             ``ref_*``, ``fb_*``, ``coef_*`` in and out, ``ahb_*`` in
+                  and out, the two resets, ``scan_in`` and ``scan_out``
+================  ==========================================================
+
+Register groups are sorted by the capturing instance and run on the clock
+trees traced from each port. In shift mode one clock drives both trees, so
+every register launches into each group and the crossings drop out. The timer
+passes no rising edge through a clock gate whose test enable is held at 1, so
+in shift mode the gates' own ``SE`` pins are held at 0 while the flops still
+see ``scan_en`` high.
+
+The merge fails when a group has no path on a side it should have, when the
+whole-design worst path lies outside every group, when the corners of a mode
+list different groups, or when a table is missing or malformed. It was seen to
+fail on a copy of the script with the broadcast pattern misspelt
+(``u_bcst``), which left that group empty.
+
+The final SPEF carries the via resistances and is the extraction that
+sign-off runs, so the whole-design figures equal those of sign-off's report of
+run r06: +14.5 ps of setup in func mode at SS, +8.3 ps of hold in shift mode at
+FF and +37.2 ps of core_clk register-to-register setup at SS. The worst setup
+and hold of each group on the final layout of run r08 are below, in ps as
+setup / hold (``margins.rst`` names the paths):
+
+==============  ================  ===============  ================  ================
+group           func SS           func FF          shift SS          shift FF
+==============  ================  ===============  ================  ================
+lanes           +62.9 / +51.3     +492.9 / +16.8   +8972.9 / +51.3   +9402.9 / +16.8
+broadcast       +177.9 / +60.0    +590.5 / +20.5   +9087.9 / +60.0   +9500.5 / +20.5
+rotator         +40.4 / +40.5     +478.7 / +14.4   +8950.4 / +40.5   +9388.7 / +14.4
+transform       +37.2 / +47.6     +484.5 / +15.8   +8947.2 / +47.6   +9394.5 / +15.8
+products        +46.2 / +53.3     +511.5 / +16.4   +4608.8 / +53.3   +4766.0 / +16.4
+gram            +118.9 / +54.2    +521.1 / +16.9   +9028.9 / +54.2   +9431.1 / +16.9
+solver          +61.8 / +48.0     +485.6 / +16.0   +8971.8 / +48.0   +9395.6 / +16.0
+rest            +199.4 / +50.1    +578.4 / +15.8   +4655.7 / +50.1   +4788.4 / +15.8
+fabric          +1733.0 / +53.1   +1792.4 / +16.3  +4733.0 / +53.1   +4792.4 / +16.3
+core_to_fabric  +589.0 / n/a      +802.4 / n/a     none              none
+fabric_to_core  +250.2 / n/a      +629.7 / n/a     none              none
+sram_read       +336.8 / +48.9    +445.1 / +106.0  +9246.8 / +48.9   +9355.1 / +106.0
+sram_write      +222.0 / +94.4    +546.1 / +28.7   +9132.0 / +94.4   +9456.1 / +28.7
+ref_in          +276.9 / +86.0    +424.7 / +29.2   +5586.1 / +87.4   +5734.0 / +28.6
+fb_in           +229.1 / +81.8    +372.7 / +29.1   +5588.4 / +83.1   +5732.0 / +28.4
+coef_in         +94.8 / +109.6    +305.5 / +43.3   +5404.1 / +111.0  +5614.7 / +42.7
+coef_out        +229.5 / +132.5   +411.0 / +61.9   +5540.2 / +131.1  +5721.7 / +62.5
+ahb_in          +567.3 / +68.0    +1124.4 / +27.3  +4782.0 / +48.2   +5323.1 / +24.4
+ahb_out         +1347.0 / +188.4  +1525.3 / +89.5  +5532.3 / +208.2  +5726.7 / +92.4
+resets_in       +212.0 / +83.5    +329.5 / +37.3   +5608.2 / +84.8   +5738.7 / +36.0
+scan_in         +14.5 / +198.8    +260.9 / +86.2   +5417.4 / +14.9   +5647.3 / +8.3
+scan_out        +321.6 / +149.5   +453.0 / +65.4   +5632.3 / +148.2  +5763.7 / +66.0
+whole design    +14.5 / +40.5     +260.9 / +14.4   +4608.8 / +14.9   +4766.0 / +8.3
+==============  ================  ===============  ================  ================
+
+A session takes about 3.5 to 4 minutes with two threads. ``make -j2 margins
+MARGIN_THREADS=2`` runs two sessions at a time, and the four took 7.3 minutes
+on the r06 layout.

@@ -87,6 +87,84 @@ an odd number of inversions. This is checked from the first bit out through the
 refill and 8 cycles past it (length + 9 samples), and X counts as a mismatch.
 A chain passes when every sample matches.
 
+Inputs change at the half period, clear of both edges, and ``scan_out[i]`` is
+sampled 9 ns after the rising edge at the port, 1 ns before the next one. A
+timed run then samples after the clock tree, the last flop and the wire to the
+port have settled.
+
+Routed netlist with delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold repair after routing put 566 buffers into the design, 418 of them on
+chain paths, so ``scan-shift-final`` repeats the check on the final netlist
+(``build/flow/final/walvis_dpd.v``) against the same stitching record. The
+trace passes through the new buffers like any other. The shift then runs
+three times: at zero delay, and with the delays of the final layout at the SS
+and FF corners.
+
+The delays come from ``scripts/write_sdf.tcl``, one session a corner, which
+reads the final DEF and SPEF with that corner's LVT and RVT Liberty and the
+shift-mode constraints and writes an SDF of cell and wire delays. The kit's
+cell models have specify paths from every input to the outputs and setup,
+hold and width checks on every sequential cell, all at zero, and the SDF
+replaces those zeros. The SS run takes the late values (derate 1.05) and the
+FF run the early ones (derate 0.95). Timing checks only report, and each timed
+run lists its violations in ``violations.tsv``.
+
+A timed run also fails on any timing violation, and unless the simulator's
+annotation summary shows every cell and macro of the SDF matched, every path
+delay and timing check applied, no wire unresolved and no SDF text skipped or
+unread. The simulator can leave a wire from a cell to an output port
+unapplied when it is below 0.5 ps, so at most that many wires may be missing.
+With the via resistance the 16 stubs to ``scan_out`` are 0.46 to 0.55 ps, and
+the last run applied every wire at both corners. Outputs go to
+``build/checks/scan_final``, and
+``SCAN_FINAL_NETLIST``, ``SCAN_FINAL_DEF``, ``SCAN_FINAL_SPEF`` and
+``SCAN_SDF`` (a folder of ready SDF files) select other inputs.
+
+The last run was made on the final layout of run r08: the final netlist
+(sha256 3c9de51a) with SDF from the final DEF (c398bfc0) and SPEF (6466477d).
+It ended on 69 passed, 0 failed:
+
+==============  ===================  ====================================  ======
+run             result               annotation                            time
+==============  ===================  ====================================  ======
+trace           19 passed, 0 failed                                        4 s
+zero delay      16 passed, 0 failed                                        2 s
+SS, late        16 passed, 0 failed  78,251 cells, 1,098,242 paths,        53 s
+                                     533,243 checks, 238,651 of 238,651
+                                     wires, 0 violations
+FF, early       16 passed, 0 failed  78,251 cells, 1,105,774 paths,        50 s
+                                     533,243 checks, 238,651 of 238,651
+                                     wires, 0 violations
+==============  ===================  ====================================  ======
+
+Each SDF session takes about 60 s and writes 175 MB, so the whole target takes
+about 4 minutes from the routed layout and 108 s with the SDF files in place,
+all on two threads. The trace gives 6 chains of 873 flops and 10 of 874, with
+one lockup latch in each of chains 0 to 9, as in the placed netlist that the
+final layout was built from.
+
+Broken copies of the inputs under ``build/checks`` each failed the target:
+
+=========================================  ====================  ================================
+broken input                               result                seen
+=========================================  ====================  ================================
+final netlist without ``hold12731``, a     61 passed, 8 failed   trace ends chain 15 after 402
+repair buffer between positions 401 and                          flops, 472 flops on no chain,
+402 of chain 15                                                  chain 15 fails all three shifts,
+                                                                 at each corner one SDF cell not
+                                                                 found, one path not applied and
+                                                                 one wire unresolved
+SS SDF with ``hold10598`` (chain 7) at     67 passed, 2 failed   439 samples of chain 7 wrong at
+12 ns from A to Y, FF SDF with the clock                         SS, 438 of chain 15 at FF, no
+pin of ``u_rotate.smem0_addr[0]``                                timing violation
+(chain 15) 600 ps late
+SS SDF with a hold limit of 500 ps on SI   68 passed, 1 failed   1241 hold violations at that
+of ``stage2_carry[15]`` in                                       flop, every sample right
+``u_solver.u_core.u_fma`` (chain 3)
+=========================================  ====================  ================================
+
 Running
 -------
 
@@ -99,7 +177,8 @@ target                 checks
 ``fourstate-rtl``      four-state reset check on the RTL
 ``fourstate-netlist``  the same on ``build/flow/synth/walvis_dpd.v``
 ``scan-shift``         chain trace and shift simulation of the placed netlist
-``checks``             all three
+``scan-shift-final``   the same on the final netlist, also with SS and FF delays
+``checks``             all four
 =====================  =======================================================
 
 ``FOURSTATE_RTL``, ``FOURSTATE_NETLIST``, ``SCAN_NETLIST`` and ``SCAN_RECORD``
@@ -124,20 +203,22 @@ target                 input                               result               
 
 The times are wall-clock times of the whole target on two threads. Most of the
 scan-shift time is the trace (4 s), and the shift of 1,757 cycles takes 2 s.
-The trace gives these chains:
+The trace of the placed netlist of run r06 gives these chains:
 
-======  =======  =========  ==========
-chains  length   parity     lockups
-======  =======  =========  ==========
-6       873      inverting  3
-10      874      true       7
-======  =======  =========  ==========
+==============================  =======  =========  ==========
+chains                          length   parity     lockups
+==============================  =======  =========  ==========
+0, 2, 5, 8                      873      inverting  1 each
+1, 3, 4, 6, 7, 9                874      true       1 each
+10, 13                          873      inverting  none
+11, 12, 14, 15                  874      true       none
+==============================  =======  =========  ==========
 
-The 10 lockup latches sit where a chain passes from its fabric_clk flops to its
-core_clk flops, once in each of chains 3 to 9 and 12 to 14. Repair has put
-pairs of inverters on some chain nets (20 in chain 0), which the trace counts
-and which leave the parity unchanged. Every chain matches the stitching
-record, and none ends on a synchronizer stage.
+Chains 0 to 9 start on fabric_clk flops and pass to core_clk flops through one
+lockup latch each, and chains 10 to 15 hold core_clk flops only. Every stage
+of a chain is an SDFH flop, which inverts, so the parity follows the length.
+Every chain matches the stitching record, and none ends on a synchronizer
+stage.
 
 Each check was also run on a broken copy of its input under ``build/checks``,
 and each failed:
@@ -166,12 +247,94 @@ broken for them.
 Limits
 ------
 
-- Both simulations are zero-delay. The placed netlist has no clock tree yet,
-  and the shift test was not run on a netlist with one. In a zero-delay
-  simulation the clock buffers of a tree can race the data path, so such a
-  netlist needs its delays annotated before a shift failure can be trusted.
+- Only ``scan-shift-final`` runs with delays. In a zero-delay run of the
+  final netlist the clock buffers can race the data path, so a failure there
+  is judged by the timed runs.
+- The simulator solves the negative setup and hold limits of a scan flop
+  together and finds them infeasible for all 13,978 of them, so it widens some
+  checks beyond their own limits (78,211 at SS, 49,130 at FF). A violation
+  close to a limit can go unreported.
+- A timing check sees one flop only. A clock that reaches a flop after the
+  data from the flop before it is a clean capture there, so only the shift
+  shows such a hold race (the 600 ps case above).
 - The four-state check covers one case only: both resets together from an
   all-X start, idle inputs and two register reads.
 - The trace knows the chain cells by their names in the ASAP7 library (SDFH
   scan flops, DLL and DHL latches, BUF, HB and INV cells). A chain through any
   other cell shows as broken.
+
+Faults planted in the checks
+----------------------------
+
+Every check of our own that ``make signoff`` runs is also tried on a damaged
+input, as a ``[[fault]]`` of ``signoff/walvis_dpd.toml``. The sign-off command
+copies the project and its build, plants the fault in the copy and runs the
+check's command there. The command must pass on a clean copy and fail on the
+damaged one with the message in the table below. Built files are damaged in
+place in the copy by ``tests/faults/damage.py``, which takes the fault's name,
+and the RTL by a patch under ``tests/faults``.
+
+===================  ===============================================  =====================  ===============================================
+fault                damaged input                                    check                  message
+===================  ===============================================  =====================  ===============================================
+scan_si_tied         placed netlist, SI of position 100 of chain 5    ``scan-shift``, trace  ``chain 5: ends at net``
+                     tied low
+scan_se_tied         placed netlist, SE of position 300 of chain 11   ``scan-shift``, shift  ``chain 11, cycle``
+                     tied low (the trace passes)
+coef_valid_no_reset  RTL, the reset of ``coef_valid`` removed         ``fourstate-rtl``      ``coef_valid is x``
+coef_valid_held      synthesized netlist, D of the ``coef_valid``     ``fourstate-netlist``  ``coef_valid is x``
+                     flop tied to its own output
+clock_slew           finished DEF, the leaf buffer of                 ``clock-report``       ``clock tree pins over 60 ps at the typical
+                     ``u_bcast.delayed_load[2]`` made BUFx2 RVT                              corner``
+                     (21 clock pins over 60 ps, up to 92.1 ps)
+sram_lead            finished DEF, the last delay cell before the     ``clock-report``       ``u_buffer_a.u_macro leads its registers by``
+                     clock tap of ``u_buffer_a`` made HB1xp67
+                     (lead 39.1 ps, 60.7 ps before)
+pin_side             placed DEF, ``coef_valid`` moved from the top    ``check-floorplan``    ``misplaced: coef_valid``
+                     edge to the bottom edge
+macro_turned         placed DEF, ``u_solver_mem0`` flipped from R0    ``check-floorplan``    ``MISS  macro/u_solver_mem0.u_macro/orientation``
+                     to MX
+slot_moved           finished DEF, the first register of the slot     ``check-slots``        ``scripted registers more than 1.0 um from
+                     table moved 2 um                                                        their slots``
+slvt_flood           placed netlist, every second cell made SLVT      SLVT share             ``50.0% SLVT``
+                     (50%)
+arc_dropped          typical timing view, the late core_clk to        hand-off views         ``TT view has no early and late core_clk to
+                     ``coef_valid`` arc removed                                              coef_valid arc``
+sdc_sources_file     hand-off functional SDC, a ``source`` line for   hand-off views         ``'source' is not an SDC command``
+                     the sign-off helper put at its head
+scan_buffer_removed  final netlist, the hold buffer before the SI     ``scan-shift-final``   ``chain 15``
+                     pin of position 402 of chain 15 removed
+===================  ===============================================  =====================  ===============================================
+
+The commands run a check without remaking the layout. Our stamps have FORCE
+prerequisites and a copy need not keep the files' times, so every make command
+marks the built file that heads its stage chain as old with ``-o`` (the
+synthesized netlist, the placed database or the finished GDS).
+``scan_buffer_removed`` marks the final netlist and both SDF files, so the
+timed runs use the SDF of the undamaged layout. The SLVT share and the views
+check are called as scripts on their inputs, as ``check-floorplan`` and
+``handoff`` call them. The views check gets ``--empty-cells 'fakeram.*'``, so
+that the empty fakeram cells of the GDS pass on a clean copy. Our build is
+over 3 GB, so a copy holds a built file over 1 MB only when a fault lists it
+in ``needs``, and every fault lists what its command reads.
+
+The clock faults run one session (``CLOCK_MODES=func CLOCK_CORNERS=TT``)
+because both clock rules are judged at the typical corner only. On a clean copy
+the report's stamp is normally current, and make then runs no session at all.
+Both clock faults swap a cell in the DEF and keep its pin names, so the
+extracted parasitics still fit the layout.
+
+The slot check (``make check-slots``) reads the finished DEF and the slots that
+the slice stage wrote (``build/flow/slice/slots.tsv``). It fails when a
+scripted register is more than 1 um from its slot or is missing, and when no
+slot is read. The flow stages check the same on their own databases, and this
+target covers the final layout.
+
+The fault run of all thirteen faults (``--only faults -j 3``) took 356 s and
+caught every one. The two clock sessions take about 95 s each and the floorplan check 35 s, and
+each of the others takes under 12 s. ``scan_buffer_removed`` runs the trace
+and all three shifts, which took 108 s on the clean final netlist.
+
+The clock report's port-register rule and the floorplan check's outline, halo,
+chain and layer rules have no fault of their own. The SLVT share is tried on
+the placed netlist only, although the script also reads a DEF.

@@ -144,7 +144,7 @@ def clock_slew():
 
 
 # The last delay cell before the clock tap of u_buffer_a becomes a hold buffer, about 20 ps slower
-# at TT, so the macro's clock lead falls to about 35 ps.
+# at TT, so the macro's clock lead falls to about 39 ps.
 def sram_lead():
     path = FLOW / "final/walvis_dpd.def"
     text = path.read_text()

@@ -1931,3 +1931,42 @@ module walvis_tb;
   end
 
 endmodule
+
+// CLOCK GATES WHILE IDLE
+// This check looks inside the design, which the sign-off bench must not do, so it is
+// built only with WALVIS_WHITE_BOX defined, and only on the RTL. A gate may close one
+// cycle after its unit's done pulse, so the sequencer must have been idle at the
+// previous falling edge too.
+
+`ifdef WALVIS_WHITE_BOX
+
+module walvis_idle_gates (
+  input logic       clk,
+  input logic       rst,
+  input logic       busy,
+  input logic [5:0] enables
+);
+
+  logic reset_seen = 1'b0;
+  logic idle_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (reset_seen && rst === 1'b0 && idle_before && busy === 1'b0 && enables !== 6'b0) begin
+      walvis_tb.fail($sformatf("clock-gate enables %b (capture, signal, transform, rotate, lanes, solver) while idle", enables));
+    end
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    idle_before <= busy === 1'b0;
+  end
+
+endmodule
+
+bind dpd_seq walvis_idle_gates u_idle_gates (
+  .clk     (clk),
+  .rst     (rst),
+  .busy    (busy),
+  .enables ({cap_clk_en, pg_clk_en, fft_clk_en, rot_clk_en, lane_clk_en, solver_clk_en})
+);
+
+`endif

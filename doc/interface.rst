@@ -264,7 +264,8 @@ outcome holds either way.
    * - START while ``coef_ready`` holds the stream
      - ERROR: the core stays busy until coefficient 23 is transferred.
      - ``u_seq.busy``, through the busy synchronizer
-     - none: no run writes START during a stalled stream
+     - ``backpressure`` (START with and without RESTART while coefficient 5 or 23 is
+       held)
    * - CONTROL write with START = 0
      - OKAY after the wait state, nothing happens.
      - ``u_ahb.start_write``
@@ -272,15 +273,15 @@ outcome holds either way.
    * - write, then read of one register in consecutive transfers
      - The read returns the new value.
      - ``u_ahb.write_pending`` and the settings after the write
-     - ``ahb`` (every settings register, four patterns)
+     - ``ahb`` (every settings register, six patterns)
    * - read, then write of one register in consecutive transfers
      - The read returns the old value.
      - ``u_ahb.hrdata``, loaded in the read's address phase
-     - none as a directed case
+     - ``ahb`` (every settings register)
    * - settings write, then START in consecutive transfers
      - The START launches the new value.
      - the settings update at the START's address phase
-     - none: every run leaves idle cycles between them
+     - ``ahb`` (GAIN), ``backpressure`` (STEP, then CHAIN)
    * - settings written during an iteration
      - Stored and read back as written, used from the next accepted START.
      - launch registers load only on ``u_ahb.start_accept``
@@ -301,7 +302,8 @@ outcome holds either way.
    * - readback of RESULT or a cycle count as the iteration ends
      - The old or the new value, whichever the core holds when it samples it.
      - ``u_cdc.rb_load`` against the sequencer's finish
-     - none at the finishing cycle
+     - ``backpressure`` (a RESULT and an ITER_CYCLES readback sampled in the finishing
+       cycle)
    * - core reset while ``coef_ready`` holds the stream
      - ``coef_valid`` falls. The coefficients already transferred stay transferred, the
        shadow is cleared and every set is invalid.
@@ -356,4 +358,6 @@ outcome holds either way.
      - ``u_capture.capturing``
      - ``alignment``
 
-SEQ transfers are served like NONSEQ ones, but no run issues them.
+SEQ transfers are served like NONSEQ ones. The ``ahb`` run issues incrementing
+bursts of writes, reads and readbacks, a BUSY beat and an unmapped beat among
+them, and a refused START as a SEQ beat.

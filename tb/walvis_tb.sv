@@ -33,6 +33,7 @@ module walvis_tb;
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
   localparam int EXPECT_OKAY = 0;
   localparam int EXPECT_ERROR = 1;
@@ -267,6 +268,9 @@ module walvis_tb;
 
   int ready_percent;
   int ready_burst;
+  int stall_index;                      // coefficient held with coef_ready low, -1 for none
+  bit stall_reached;
+  real stall_release_time;
 
   bit expect_active;
   bit expect_done;
@@ -374,6 +378,10 @@ module walvis_tb;
         return 32'h0;
       end
     endcase
+  endfunction
+
+  function automatic logic [31:0] settings_value(logic [11:0] address, logic [31:0] data);
+    return (address == CHAIN_ADDRESS) ? {30'h0, data[1:0]} : data;
   endfunction
 
   function automatic void model_write(logic [11:0] address, logic [31:0] data);
@@ -612,6 +620,10 @@ module walvis_tb;
     value_i = coef_i;
     value_q = coef_q;
     coef_ready = decide_ready();
+    if (valid === 1'b1 && int'(index) == stall_index) begin
+      coef_ready = edge_time > stall_release_time;
+      stall_reached = 1'b1;
+    end
     transfer = valid && coef_ready;
 
     if (core_judging) begin
@@ -776,7 +788,7 @@ module walvis_tb;
       drive_bus();
     end else begin
       if (bus_ready_previous) begin
-        if (bus_id >= 0 && transfer_htrans[bus_id] == HTRANS_NONSEQ && transfer_hsel[bus_id]) begin
+        if (bus_id >= 0 && transfer_htrans[bus_id][1] && transfer_hsel[bus_id]) begin
           data_id = bus_id;
           data_cycles = 0;
           transfer_waits[data_id] = 0;
@@ -871,6 +883,12 @@ module walvis_tb;
     return id;
   endfunction
 
+  // Turns a queued transfer into a SEQ beat of the burst that the one before it opened.
+  function automatic int as_seq(int id);
+    transfer_htrans[id] = HTRANS_SEQ;
+    return id;
+  endfunction
+
   task automatic wait_transfer(int id);
     while (!transfer_done[id]) begin
       @(posedge fabric_clk);
@@ -881,6 +899,15 @@ module walvis_tb;
   task automatic wait_address_phase(int id);
     while (!transfer_started[id]) begin
       @(posedge fabric_clk);
+    end
+  endtask
+
+  // Fails unless the second transfer went on the bus in the cycle after the
+  // address phase of the first, with no IDLE between them.
+  task automatic check_consecutive(int first, int second, string what);
+    wait_transfer(second);
+    if (transfer_address_time[second] - transfer_address_time[first] > 1.25 * fabric_period) begin
+      fail($sformatf("%s: 0x%03h and 0x%03h were not consecutive transfers", what, transfer_address[first], transfer_address[second]));
     end
   endtask
 
@@ -984,16 +1011,29 @@ module walvis_tb;
   // Starts the planned iteration and presents its samples from the ninth core
   // edge after the START data phase, when capture must be armed.
   task automatic start_plan(bit restart);
+    start_plan_after_write(restart, 1'b0, 12'h0, 32'h0);
+  endtask
+
+  // With lead set, the START goes in the transfer right after a write of
+  // lead_data to the settings register at lead_address.
+  task automatic start_plan_after_write(bit restart, bit lead, logic [11:0] lead_address, logic [31:0] lead_data);
     automatic int id;
+    automatic int lead_id;
     automatic int status_id;
     automatic bit accepted;
     load_stream();
     ref_mode = STREAM_QUIET;
     repeat (2) @(posedge core_clk);
     @(posedge fabric_clk);
+    if (lead) begin
+      lead_id = issue(1'b1, lead_address, lead_data, 3'd2, EXPECT_OKAY);
+    end
     id = issue(1'b1, CONTROL_ADDRESS, {30'h0, restart, 1'b1}, 3'd2, EXPECT_EITHER);
     status_id = issue_read(STATUS_ADDRESS, EXPECT_OKAY, 32'h1, 32'h1);
     wait_transfer(id);
+    if (lead) begin
+      check_consecutive(lead_id, id, "settings write and START");
+    end
     accepted = (transfer_response[id] == RESPONSE_OKAY);
     if (accepted) begin
       stream_origin = transfer_end_time[id];
@@ -1040,6 +1080,7 @@ module walvis_tb;
   int unsigned largest_iteration_cycles;
   int largest_gram_cycles;
   int sync_offset;
+  bit readback_as_burst;                // readback burst as one NONSEQ and SEQ beats
 
   // Reads back the shadow and the result registers, all in one burst of
   // back-to-back transfers.
@@ -1050,11 +1091,22 @@ module walvis_tb;
     automatic int offset;
     for (int c = 0; c < COEFFICIENTS; c++) begin
       id = issue_read(COEF_ADDRESS + 12'(8 * c), EXPECT_OKAY, sign_extend(shadow_model[c][17:0]), 32'hFFFF_FFFF);
+      if (c > 0 && readback_as_burst) begin
+        id = as_seq(id);
+      end
       id = issue_read(COEF_ADDRESS + 12'(8 * c + 4), EXPECT_OKAY, sign_extend(shadow_model[c][35:18]), 32'hFFFF_FFFF);
+      if (readback_as_burst) begin
+        id = as_seq(id);
+      end
     end
     id = issue_read(RESULT_ADDRESS, EXPECT_OKAY, result_value(), 32'hFFFF_FFFF);
     iter_id = issue_read(ITER_CYCLES_ADDRESS, EXPECT_OKAY, 32'h0, (mode == READBACK_CLEARED) ? 32'hFFFF_FFFF : 32'h0);
     gram_id = issue_read(GRAM_CYCLES_ADDRESS, EXPECT_OKAY, 32'h0, (mode == READBACK_CLEARED) ? 32'hFFFF_FFFF : 32'h0);
+    if (readback_as_burst) begin
+      id = as_seq(id);
+      iter_id = as_seq(iter_id);
+      gram_id = as_seq(gram_id);
+    end
     wait_transfer(gram_id);
     if (mode == READBACK_RESULT && transfer_rdata[iter_id] == 0) begin
       fail("ITER_CYCLES reads 0 after an iteration");
@@ -1085,6 +1137,10 @@ module walvis_tb;
       write_plan_settings();
     end
     start_plan(restart);
+    finish_plan(readback);
+  endtask
+
+  task automatic finish_plan(bit readback);
     wait_coefficients();
     if (last_iteration_cycles > largest_iteration_cycles) begin
       largest_iteration_cycles = last_iteration_cycles;
@@ -1205,6 +1261,74 @@ module walvis_tb;
     end
   endtask
 
+  // Holds coef_ready low from the moment coefficient INDEX is offered.
+  task automatic hold_coefficient(int index);
+    stall_release_time = 1.0e18;
+    stall_reached = 1'b0;
+    stall_index = index;
+  endtask
+
+  // START, with and without RESTART, while coef_ready holds the stream.
+  task automatic refuse_start_in_stall();
+    automatic int id;
+    automatic int unsigned limit = core_edge + ITERATION_TIMEOUT;
+    while (!stall_reached && !expect_aborted && core_edge < limit) begin
+      @(posedge core_clk);
+    end
+    if (!stall_reached) begin
+      fail($sformatf("coefficient %0d was never offered", stall_index));
+      finish_run();
+    end
+    id = issue(1'b1, CONTROL_ADDRESS, 32'h1, 3'd2, EXPECT_ERROR);
+    id = issue(1'b1, CONTROL_ADDRESS, 32'h3, 3'd2, EXPECT_ERROR);
+    id = issue_read(STATUS_ADDRESS, EXPECT_OKAY, 32'h3, 32'h3);
+    wait_transfer(id);
+    if (expect_next != stall_index) begin
+      fail($sformatf("coefficient %0d went out while coef_ready was held low", stall_index));
+    end
+  endtask
+
+  // READS AT THE FINISH
+  // Releases the held coefficient 23 so that the iteration finishes in the
+  // core cycle in which the first of three readbacks samples its register.
+  // The register is RESULT or ITER_CYCLES, and every read must give the value
+  // from before or after the iteration, never the old one after the new.
+
+  localparam int FINISH_READS = 3;
+  localparam int FINISH_LAG = 1;
+
+  int finish_ids [0:FINISH_READS-1];
+  logic [31:0] finish_old;
+  logic [31:0] finish_new;
+
+  task automatic read_at_finish(logic [11:0] address);
+    for (int n = 0; n < FINISH_READS; n++) begin
+      finish_ids[n] = issue_read(address, EXPECT_OKAY, 32'h0, 32'h0);
+    end
+    finish_old = (address == RESULT_ADDRESS) ? result_value() : last_iteration_register;
+    wait_address_phase(finish_ids[0]);
+    @(posedge fabric_clk);
+    @(posedge core_clk);
+    stall_release_time = $realtime + (real'(FINISH_LAG) - 0.5) * core_period;
+    wait_transfer(finish_ids[FINISH_READS - 1]);
+  endtask
+
+  task automatic check_finish_reads();
+    automatic bit seen_new = 1'b0;
+    automatic logic [31:0] value;
+    finish_new = (transfer_address[finish_ids[0]] == RESULT_ADDRESS) ? result_value() : last_iteration_register;
+    for (int n = 0; n < FINISH_READS; n++) begin
+      value = transfer_rdata[finish_ids[n]];
+      if (value !== finish_old && value !== finish_new) begin
+        fail($sformatf("read %0d of 0x%03h at the finish returned 0x%08h, expected 0x%08h before or 0x%08h after", n, transfer_address[finish_ids[n]], value, finish_old, finish_new));
+      end else if (seen_new && value !== finish_new) begin
+        fail($sformatf("read %0d of 0x%03h at the finish returned the old value after the new", n, transfer_address[finish_ids[n]]));
+      end
+      seen_new = seen_new || (value === finish_new && finish_new !== finish_old);
+    end
+    note($sformatf("reads of 0x%03h at the finish: 0x%08h 0x%08h 0x%08h", transfer_address[finish_ids[0]], transfer_rdata[finish_ids[0]], transfer_rdata[finish_ids[1]], transfer_rdata[finish_ids[2]]));
+  endtask
+
   task automatic test_backpressure();
     automatic int id;
     automatic int unsigned limit;
@@ -1216,11 +1340,25 @@ module walvis_tb;
     for (int block = 0; block < block_count; block++) begin
       select_block(block);
       write_plan_settings();
-      start_plan(plan_restart);
+
+      // The last settings write goes right before the START, after another
+      // value: STEP in the first iteration and CHAIN in the second.
+      if (block == 0) begin
+        write_register(STEP_ADDRESS, plan_step ^ 32'h0040_0000);
+        start_plan_after_write(plan_restart, 1'b1, STEP_ADDRESS, plan_step);
+        hold_coefficient(5);
+        refuse_start_in_stall();
+        stall_index = -1;
+      end else begin
+        write_register(CHAIN_ADDRESS, {30'h0, ~plan_chain});
+        start_plan_after_write(plan_restart, 1'b1, CHAIN_ADDRESS, {30'h0, plan_chain});
+      end
+      hold_coefficient(COEFFICIENTS - 1);
+
       // Read shadow entries while the stream runs. Each returns the entry of
       // either set, whichever it holds when the core samples it.
       limit = core_edge + ITERATION_TIMEOUT;
-      while (!expect_done && core_edge < limit) begin
+      while (!expect_done && !stall_reached && core_edge < limit) begin
         if (expect_next > 0) begin
           entry = random_range(0, COEFFICIENTS - 1);
           id = issue_read(COEF_ADDRESS + 12'(8 * entry), EXPECT_OKAY, 32'h0, 32'h0);
@@ -1232,10 +1370,14 @@ module walvis_tb;
           repeat (50) @(posedge core_clk);
         end
       end
+      refuse_start_in_stall();
+      read_at_finish(block == 0 ? RESULT_ADDRESS : ITER_CYCLES_ADDRESS);
       wait_coefficients();
       wait_not_busy(200);
       check_status_after(plan_rejected);
       check_readback(READBACK_COUNTED);
+      check_finish_reads();
+      stall_index = -1;
     end
     ready_percent = 100;
     ref_percent = 100;
@@ -1295,6 +1437,59 @@ module walvis_tb;
       wait_transfer(id);
     end
 
+    // ONE REGISTER IN CONSECUTIVE TRANSFERS
+    // A read right after a write returns the new value, and a read right
+    // before a write returns the old one.
+    for (int n = 0; n < 12; n++) begin
+      automatic logic [11:0] address = (n < 4) ? CHAIN_ADDRESS + 12'(4 * n) : MASK_ADDRESS + 12'(4 * (n - 4));
+      automatic logic [31:0] first = random_word();
+      automatic logic [31:0] second = ~first;
+      automatic int ids [0:3];
+      ids[0] = issue(1'b1, address, first, 3'd2, EXPECT_OKAY);
+      ids[1] = issue_read(address, EXPECT_OKAY, settings_value(address, first), 32'hFFFF_FFFF);
+      ids[2] = issue(1'b1, address, second, 3'd2, EXPECT_OKAY);
+      ids[3] = issue_read(address, EXPECT_OKAY, settings_value(address, second), 32'hFFFF_FFFF);
+      check_consecutive(ids[0], ids[1], "write, then read");
+      check_consecutive(ids[1], ids[2], "read, then write");
+      check_consecutive(ids[2], ids[3], "write, then read");
+    end
+
+    // SEQ TRANSFERS
+    // Beats of incrementing bursts are served like single transfers, a BUSY
+    // beat gets a zero-wait OKAY, and a beat that runs into an unmapped word
+    // gets ERROR.
+    for (int n = 0; n < 8; n++) begin
+      id = issue(1'b1, MASK_ADDRESS + 12'(4 * n), random_word(), 3'd2, EXPECT_OKAY);
+      if (n > 0) begin
+        id = as_seq(id);
+      end
+      if (n == 3) begin
+        id = issue_idle(HTRANS_BUSY, 1'b1);
+        transfer_write[id] = 1'b1;
+        transfer_address[id] = MASK_ADDRESS + 12'h010;
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      id = issue(1'b0, MASK_ADDRESS + 12'(4 * n), 32'h0, 3'd2, EXPECT_OKAY);
+      if (n > 0) begin
+        id = as_seq(id);
+      end
+    end
+    id = issue(1'b1, CONTROL_ADDRESS, 32'h2, 3'd2, EXPECT_OKAY);
+    id = as_seq(issue(1'b1, STATUS_ADDRESS, random_word(), 3'd2, EXPECT_OKAY));
+    for (int n = 0; n < 4; n++) begin
+      id = as_seq(issue(1'b1, CHAIN_ADDRESS + 12'(4 * n), random_word(), 3'd2, EXPECT_OKAY));
+    end
+    id = as_seq(issue(1'b1, 12'h01C, random_word(), 3'd2, EXPECT_ERROR));
+    id = issue_read(ID_ADDRESS, EXPECT_OKAY, ID_VALUE, 32'hFFFF_FFFF);
+    id = as_seq(issue(1'b0, CONTROL_ADDRESS, 32'h0, 3'd2, EXPECT_OKAY));
+    id = as_seq(issue_read(STATUS_ADDRESS, EXPECT_OKAY, 32'h2, 32'hFFFF_FFFF));
+    for (int n = 0; n < 4; n++) begin
+      id = as_seq(issue(1'b0, CHAIN_ADDRESS + 12'(4 * n), 32'h0, 3'd2, EXPECT_OKAY));
+    end
+    id = as_seq(issue(1'b0, 12'h01C, 32'h0, 3'd2, EXPECT_ERROR));
+    wait_transfer(id);
+
     // ERROR RESPONSES
     illegal[0] = 12'h01C;
     illegal[1] = 12'h040;
@@ -1342,6 +1537,8 @@ module walvis_tb;
       id = issue(1'b1, CONTROL_ADDRESS, 32'h1 | (n << 1), 3'd2, EXPECT_ERROR);
       id = issue_read(STATUS_ADDRESS, EXPECT_OKAY, 32'h3, 32'h3);
     end
+    id = issue(1'b1, ID_ADDRESS, random_word(), 3'd2, EXPECT_OKAY);
+    id = as_seq(issue(1'b1, CONTROL_ADDRESS, 32'h3, 3'd2, EXPECT_ERROR));
     wait_transfer(id);
     // Settings written while busy are kept for the next START.
     select_block(1);
@@ -1355,9 +1552,17 @@ module walvis_tb;
     wait_coefficients();
     wait_not_busy(200);
     check_status_after(1'b0);
+    readback_as_burst = 1'b1;
     check_readback(READBACK_COUNTED);
+    readback_as_burst = 1'b0;
+
+    // SETTINGS WRITE, THEN START IN THE NEXT TRANSFER
+    // GAIN is set aside first, so the coefficients match only if the START
+    // launches the value written in the transfer before it.
     select_block(1);
-    run_plan(1'b0, 1'b0, 1'b1);
+    write_register(GAIN_ADDRESS, ~plan_gain);
+    start_plan_after_write(1'b0, 1'b1, GAIN_ADDRESS, plan_gain);
+    finish_plan(1'b1);
   endtask
 
   task automatic test_core_reset();
@@ -1758,6 +1963,9 @@ module walvis_tb;
     periodic_phase = 0;
     ready_percent = 100;
     ready_burst = 0;
+    stall_index = -1;
+    stall_reached = 1'b0;
+    stall_release_time = 0.0;
     expect_active = 1'b0;
     expect_done = 1'b0;
     expect_aborted = 1'b0;
@@ -1794,6 +2002,7 @@ module walvis_tb;
     largest_iteration_cycles = 0;
     largest_gram_cycles = 0;
     sync_offset = -1;
+    readback_as_burst = 1'b0;
     for (int id = 0; id < QUEUE_SIZE; id++) begin
       transfer_started[id] = 1'b0;
       transfer_done[id] = 1'b0;

@@ -16,9 +16,11 @@ r05    sign-off, DRC and slack     0319d8a          +30.1  0    -3.5  0         
 r05    whole sign-off, PASS        59ebce1          +22.9  0    +9.5  0         0    12,088
 r06    whole sign-off, PASS        a58b1ab          +14.5  0    +8.3  0         0    12,095
 r07    synthesis, LANES = 3 trial  27ca887          n/r    n/r  n/r   n/r       n/r  9,259 (synth)
+r08    whole sign-off, PASS        0d6ee64          +14.5  0    +8.3  0         0    12,095
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
 hold is the worst of both modes and every corner, and WNS is the worst setup
 at SS in functional mode. ``signoff.csv`` is written by the sign-off command
-(``make signoff SIGNOFF_ARGS=--record``) and holds the figures of run r06.
+(``make signoff SIGNOFF_ARGS=--record``) and holds the figures of run r08,
+which equal those of run r06.

@@ -179,7 +179,8 @@ def main():
                     f"{literal(row[3])} → {literal(row[4])}.")
         text.append("")
 
-    Path(args.out).write_text("\n".join(text))
+    header = [f".. Written by scripts/margins_table.py from {', '.join(Path(path).name for path in args.tables)}.", ""]
+    Path(args.out).write_text("\n".join(header + text))
     print("\n".join(text))
     for note in notes:
         print(f"note: {note}")

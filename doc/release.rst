@@ -1,0 +1,97 @@
+Walvis-DPD release 1.0
+======================
+
+Release 1.0 hands ``walvis_dpd`` to chip integration as a hardened block:
+four complex multiply-accumulate lanes, the FP32 solver and nine SRAM macros
+in a 399.60 x 99.90 um die, closed at 1.0 GHz on ``core_clk`` at SS (0.63 V,
+100 C) with the AHB-Lite slave at 250 MHz. The RTL has been frozen since
+commit 0dde0af, and the routed layout is the one that runs r06 and r08 signed
+off (r08 on commit 0d6ee64, whose figures the README gives).
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff`` and ends with their
+check. The integration notes (section Hand-off views) describe each file.
+
+==========================  ========================================================
+view                        files
+==========================  ========================================================
+layout                      ``walvis_dpd.gds``, with empty fakeram cells
+abstract                    ``walvis_dpd.lef``, SYMMETRY X Y
+timing                      ``walvis_dpd_SS.lib``, ``_TT.lib``, ``_FF.lib``
+netlist                     ``walvis_dpd.v``, without taps and fill
+parasitics                  ``walvis_dpd_SS.spef``, ``_TT.spef``, ``_FF.spef``
+constraints                 ``walvis_dpd_func.sdc``, ``_shift.sdc``, ``_views.sdc``
+slice placement             ``walvis_dpd_slice.tcl``, ``walvis_dpd_slots.tsv``
+scan chains                 ``walvis_dpd_chains.tsv``
+read-back                   ``compare.rst``
+==========================  ========================================================
+
+Checks
+------
+
+The block is signed off by the installed ``signoff`` command, which the
+repository does not contain. ``make signoff`` rebuilds the layout from the
+committed files where their content changed, runs the project's own checks
+and then the whole sign-off. The project's own checks are:
+
+- the clock report at SS, TT and FF in both modes (clock-pin slew, port skew,
+  SRAM clock lead),
+- the slot check of the slice registers on the final layout,
+- the four-state reset check on the RTL and the synthesized netlist,
+- the scan shift check on the placed netlist and on the final netlist, there
+  with the SDF of the final layout at SS and FF,
+- the floorplan check and the SLVT share,
+- the hand-off views check and the read-back of the timing views against the
+  routed block at each corner,
+- the margins by path group at SS and FF in both modes, which is a report.
+
+Each check except the margins report has a planted fault in the sign-off
+configuration that must turn it from pass to fail (Reset and scan checks,
+section Faults planted in the checks). ``make formal`` and ``make white-box``
+hold the proofs and the white-box check of the mutant survivors, and run
+outside ``make signoff`` because the proofs take about 35 minutes.
+
+Known limits
+------------
+
+- The fakeram macros have typical Liberty views only. Every SRAM path is
+  timed on them with a 10% derate, and the power (65.4 mW at TT on the
+  workload) and the IR drop (1.03% on VDD) load each macro with its Liberty
+  power plus the specified macro power. These figures are estimates.
+- The kit has no layout for the fakeram macros, so their cells are empty in
+  the GDS. The SoC must merge the SRAM layouts of its memory compiler.
+- The kit has one set of extraction rules, so the three SPEF files are one
+  extraction.
+- Two mutants of the sign-off draw survive: 28, which shows only where a
+  fabric edge falls on a core edge, and 105, which needs 8,192 iterations.
+  Mutants 25, 101 and 103 are proved equivalent and 95 is caught by the
+  white-box check, but the sign-off's draw counts all six (28 of 30 and 16 of
+  20 caught, against bars of 26 and 14).
+- The timing views leave out the exceptions between ``core_clk`` and
+  ``fabric_clk``, so the scan inputs of the chains that start on the fabric
+  tree are compared in the read-back table but not judged.
+- The block places about 78,300 cells against the 52,000 of the plan. The
+  specification (section Size) gives the reason by unit and the lane decision.
+- The locked cell limit (104,000) is twice the 52,000 placed cells of the
+  requirements. The size check passes under either figure.
+
+Rebuilding
+----------
+
+From a clean checkout, with the tools of ``tools/README.rst``, the installed
+``signoff`` command and ``build/`` pointing at a folder with about 30 GB free:
+
+=====================================  ================================================
+command                                result
+=====================================  ================================================
+``make ci``                            what CI runs, about 13 minutes
+``make finish``                        the routed and finished layout, about 6 minutes
+``make handoff``                       the views and their check
+``make signoff``                       the whole sign-off with the own checks
+``make formal``, ``make white-box``    the proofs and the white-box check
+=====================================  ================================================
+
+The release figures and the run that gave each are in the README and in
+``runs/``.

@@ -11,41 +11,64 @@ The block is one flat ASAP7 macro, `walvis_dpd`, with nine SRAM macros,
 clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 250 MHz.
 
-![Routed layout](runs/layout.png)
+![Placement: cells by unit, SRAMs, slice columns, zones and pin groups](runs/placement.png)
 
-## Status
+The placement picture is drawn by `make picture` from the final layout of run
+r08, west to east as the data flows. The routed layout is in `runs/layout.png`.
 
-The design is **signed off**: the whole sign-off run of `make signoff` gave
-SIGNOFF PASS on commit a58b1ab (run r06, `runs/r06_signoff_pass.rst`), with
-the project's own checks passing in the same run. The RTL is frozen (see the
-specification, section RTL freeze), and the outline is die 399.60 x 99.90 um,
-core 395.28 x 95.58 um. Six mutants of the sign-off draw survive without a
-killing test; they are listed in `signoff/pending` with the reason for each.
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and
-the slice script) are built by `make handoff` into `build/handoff`.
+## Release 1.0
+
+This is release 1.0 of `walvis_dpd` for chip integration (release notes in
+`doc/release.rst`). The design is **signed off**: the whole sign-off run of
+`make signoff` gave SIGNOFF PASS on commit 0d6ee64 (run r08,
+`runs/r08_signoff_pass.rst`), with the locked die-area goal, every planted
+fault of the project's own checks caught, and the own checks passing in the
+same run. The commits after 0d6ee64 change only documents, the run records
+and the testbench's contention cases. The release commit is run again with
+`make signoff SIGNOFF_ARGS=--release`, and its verdict is recorded in `runs/`.
+
+Closed in this release: the hand-off views of `make handoff` (GDS, LEF, SS,
+TT and FF Liberty, netlist, SPEF at each corner, SDC by mode, slice script
+and scan chain order) with their check and the read-back of the timing views
+against the routed block, the integration and interface notes, the margins by
+path group, the scan shift on the final netlist with SDF delays, and the
+proofs of three mutant survivors. Open: two mutant survivors (28 and 105),
+listed in `signoff/pending` with their reasons. The RTL is frozen
+(specification, section RTL freeze), and the outline is die 399.60 x 99.90 um,
+core 395.28 x 95.58 um.
 
 ## Targets and results
 
+Every figure comes from run r08 on commit 0d6ee64 unless the last column says
+otherwise.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | r06, a58b1ab |
-| iteration_cycles (workload) | 36,000 | 33,272 | r06, a58b1ab |
-| gram_cycles (workload) | 10,375 | 10,371 | r06, a58b1ab |
-| RTL lines and branches covered | 90% | 99.4%, 98.8% | r06, a58b1ab |
-| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | r06, a58b1ab |
-| outline | 4:1, 52% at the floorplan | 399.60 x 99.90 um die, 52.09% | r06, a58b1ab |
-| setup slack, every mode and corner | 0 | +14.5 ps (SS, functional) | r06, a58b1ab |
-| hold slack, every mode and corner | 0 | +8.3 ps (FF, shift) | r06, a58b1ab |
-| clock-pin slew at TT | 60 ps | 33.3 ps (own report), 31.6 ps (sign-off) | r06, a58b1ab |
-| port-register skew, core_clk | 50 ps | 8.0 ps (SS) | r06, a58b1ab |
-| static IR drop per rail | 3% | 1.03% (VDD) | r06, a58b1ab |
-| SLVT share of cells | 35% | 0% | r06, a58b1ab |
-| DRC | no marker beyond a stock block | none beyond the stock cells' | r06, a58b1ab |
-| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | r06, a58b1ab |
-| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM views | r06, a58b1ab |
+| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | r08, 0d6ee64 |
+| iteration_cycles (workload) | 36,000 | 33,272 | r08, 0d6ee64 |
+| gram_cycles (workload) | 10,375 | 10,371 | r08, 0d6ee64 |
+| RTL lines and branches covered | 90% | 99.4%, 98.8% | r08, 0d6ee64 |
+| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | r08, 0d6ee64 |
+| die area (locked goal) | 39,920.1 um2 | 39,920.04 um2 (399.60 x 99.90 um, 52.09% at the floorplan) | r08, 0d6ee64 |
+| setup slack, every mode and corner | 0 | +14.5 ps (`scan_in[8]`, SS, functional) | r08, 0d6ee64 |
+| setup slack, core_clk register to register | 0 | +37.2 ps (transform, SS) | r08, 0d6ee64 |
+| hold slack, every mode and corner | 0 | +8.3 ps (FF, shift) | r08, 0d6ee64 |
+| clock-pin slew at TT | 60 ps | 31.6 ps at the clock pins (sign-off), 37.6 ps on every tree pin (own report) | r08, 0d6ee64 |
+| port-register skew | 50 ps | 8.0 ps (SS) | r08, 0d6ee64 |
+| SRAM clock lead at TT | 50 to 100 ps | 60.7 to 80.2 ps | r08, 0d6ee64 |
+| static IR drop per rail | 3% | 1.03% (VDD) | r08, 0d6ee64 |
+| SLVT share of cells | 35% | 0% | r08, 0d6ee64 |
+| DRC | no marker beyond a stock block | none beyond the stock cells' | r08, 0d6ee64 |
+| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | r08, 0d6ee64 |
+| own checks, planted faults caught | all | 13 of 13 | r08, 0d6ee64 |
+| scan shift on the final netlist, SS and FF delays | pass | 69 passed, 0 failed | r08, 0d6ee64 |
+| timing views against the routed block | 5 ps or 2% | within 1.1 ps at SS, TT and FF | r08, 0d6ee64 |
+| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | r08, 0d6ee64 |
 
-Power, IR drop and every SRAM path rest on the fakeram views, which are
-typical only, and are estimates.
+Power, IR drop and every SRAM path rest on the typical-only fakeram views,
+with each macro loaded by its Liberty power plus the specified macro power
+(specification, section Power), and are estimates. The cell counts by unit
+and the lane decision are in the specification, section Size (run r07).
 
 ## Repository
 

@@ -241,7 +241,7 @@ Contention
 
 Requests that meet on one register, handshake or port resolve as below. The
 bench runs are those of ``tb/walvis_tb.sv`` (``+test=NAME``), all of which
-passed in the sign-off's bench check on the RTL of the release. Where the order of two events is free, the
+passed in the release run r09. Where the order of two events is free, the
 outcome holds either way.
 
 .. list-table::

@@ -94,4 +94,5 @@ command                                result
 =====================================  ================================================
 
 The release figures and the run that gave each are in the README and in
-``runs/``.
+``runs/``. The release run (run r09) of ``make signoff SIGNOFF_ARGS=--release``
+on the release commit c1e4d45 gave SIGNOFF PASS under the release bars.

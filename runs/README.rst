@@ -17,6 +17,7 @@ r05    whole sign-off, PASS        59ebce1          +22.9  0    +9.5  0         
 r06    whole sign-off, PASS        a58b1ab          +14.5  0    +8.3  0         0    12,095
 r07    synthesis, LANES = 3 trial  27ca887          n/r    n/r  n/r   n/r       n/r  9,259 (synth)
 r08    whole sign-off, PASS        0d6ee64          +14.5  0    +8.3  0         0    12,095
+r09    release run, PASS           c1e4d45          +14.5  0    +8.3  0         0    12,095
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,

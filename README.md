@@ -23,9 +23,11 @@ This is release 1.0 of `walvis_dpd` for chip integration (release notes in
 `make signoff` gave SIGNOFF PASS on commit 0d6ee64 (run r08,
 `runs/r08_signoff_pass.rst`), with the locked die-area goal, every planted
 fault of the project's own checks caught, and the own checks passing in the
-same run. The commits after 0d6ee64 change only documents, the run records
-and the testbench's contention cases. The release commit is run again with
-`make signoff SIGNOFF_ARGS=--release`, and its verdict is recorded in `runs/`.
+same run. Release 1.0 is commit c1e4d45. Its commits after 0d6ee64 change
+only documents, the run records and the testbench's contention cases, and the
+release run `make signoff SIGNOFF_ARGS=--release` on c1e4d45 (run r09,
+`runs/r09_release.rst`) gave SIGNOFF PASS under the release bars, with every
+figure equal to run r08's.
 
 Closed in this release: the hand-off views of `make handoff` (GDS, LEF, SS,
 TT and FF Liberty, netlist, SPEF at each corner, SDC by mode, slice script

@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements by reviewers who had no
 part in it, by reading and arithmetic. Each finding below was fixed in the
 plan or the specification before the RTL was written, and each names the test
 or run that covers it. Findings R1 to R10 come from the first review and S1 to
-S5 from the second.
+S5 from the second. T1 to T3 come from a review of the hand-off of the first
+signed-off layout (run r06), and were fixed in the flow and the documents.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +128,26 @@ S5 from the second.
      - The launch, readback address and readback data registers have no reset
        and load only when a request or acknowledge is launched.
      - bench run readback_handshake; crossing check
+   * - T1
+     - The hand-off SDC is a copy of the project's, which sources the sign-off
+       command's helper from its install folder and computes the port delays
+       at load time, so the SoC cannot read it.
+     - high
+     - The SDC of each mode is written out resolved by the timing session of
+       the final layout. The views check fails on a command outside SDC, a
+       variable or a file name in it.
+     - views check; fault sdc_sources_file; run r08
+   * - T2
+     - The picture shows the routing only, so the macros, units, slice columns
+       and pin groups cannot be told apart and the data flow cannot be read.
+     - low
+     - A placement picture with the macros named, the cells coloured by unit,
+       the slice columns, the zones and the pin groups.
+     - ``make picture``; run r08
+   * - T3
+     - The power figure and the IR drop seem to rest on different SRAM powers
+       (the Liberty views against the specified 4, 2.5 and 1.5 mW a macro).
+     - low
+     - Both analyses load each macro with its Liberty power plus the specified
+       power (52.2 mW in all), as the specification's Power section states.
+     - sign-off power and ir checks; run r08

@@ -18,6 +18,7 @@ r06    whole sign-off, PASS        a58b1ab          +14.5  0    +8.3  0         
 r07    synthesis, LANES = 3 trial  27ca887          n/r    n/r  n/r   n/r       n/r  9,259 (synth)
 r08    whole sign-off, PASS        0d6ee64          +14.5  0    +8.3  0         0    12,095
 r09    release run, PASS           c1e4d45          +14.5  0    +8.3  0         0    12,095
+r10    whole sign-off, PASS        b4204b6          +14.5  0    +8.3  0         0    12,095
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -25,3 +26,9 @@ hold is the worst of both modes and every corner, and WNS is the worst setup
 at SS in functional mode. ``signoff.csv`` is written by the sign-off command
 (``make signoff SIGNOFF_ARGS=--record``) and holds the figures of run r08,
 which equal those of run r06.
+
+Run r10 was ``make signoff`` from a clean worktree of b4204b6, the commit
+after the release that holds the make recipe fix and the review table. It
+gave SIGNOFF PASS with 30 checks in 64 minutes, lock, goals, faults (13 of 13)
+and record included, every figure equal to run r08's, and the own checks
+passing in the same run.

@@ -27,7 +27,8 @@ same run. Release 1.0 is commit c1e4d45. Its commits after 0d6ee64 change
 only documents, the run records and the testbench's contention cases, and the
 release run `make signoff SIGNOFF_ARGS=--release` on c1e4d45 (run r09,
 `runs/r09_release.rst`) gave SIGNOFF PASS under the release bars, with every
-figure equal to run r08's.
+figure equal to run r08's. The last whole run, `make signoff` on b4204b6
+(run r10), also gave SIGNOFF PASS with the same figures.
 
 Closed in this release: the hand-off views of `make handoff` (GDS, LEF, SS,
 TT and FF Liberty, netlist, SPEF at each corner, SDC by mode, slice script

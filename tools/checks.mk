@@ -6,6 +6,7 @@ CHECKS_SIM = $(SIMULATOR) sim --threads 2 --build-threads 2 --timescale 1ns/1ps
 
 FOURSTATE_RTL ?= $(RTL_FILES)
 FOURSTATE_NETLIST ?= $(FLOW)/synth/walvis_dpd.v
+FOURSTATE_TB ?= tests/fourstate/fourstate_tb.sv
 SCAN_NETLIST ?= $(FLOW)/detail_place/walvis_dpd.v
 SCAN_RECORD ?= $(FLOW)/scan_stitch/chains.tsv
 SCAN_FINAL_NETLIST ?= $(FLOW)/final/walvis_dpd.v
@@ -56,7 +57,7 @@ $(CELL_MODELS): $(KIT_MODELS)
 # which no control output may be unknown.
 fourstate-rtl:
 	@mkdir -p $(CHECKS)/fourstate_rtl
-	@printf '%s\n' tb/models/*.sv tb/cells/*.sv $(FOURSTATE_RTL) tests/fourstate/fourstate_tb.sv \
+	@printf '%s\n' tb/models/*.sv tb/cells/*.sv $(FOURSTATE_RTL) $(FOURSTATE_TB) \
 	  > $(CHECKS)/fourstate_rtl/files.f
 	@$(checks_simulate); status=0; \
 	simulate $(CHECKS)/fourstate_rtl --top fourstate_tb -f $(CHECKS)/fourstate_rtl/files.f || status=1; \
@@ -66,7 +67,7 @@ fourstate-rtl:
 # them. Every cell table starts at X.
 fourstate-netlist: $(FOURSTATE_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/fourstate_netlist
-	@printf '%s\n' tb/models/*.sv $(FOURSTATE_NETLIST) tests/fourstate/fourstate_tb.sv \
+	@printf '%s\n' tb/models/*.sv $(FOURSTATE_NETLIST) $(FOURSTATE_TB) \
 	  > $(CHECKS)/fourstate_netlist/files.f
 	@$(checks_simulate); status=0; \
 	simulate $(CHECKS)/fourstate_netlist -nospecify --top fourstate_tb -f $(CELL_MODELS) \

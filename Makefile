@@ -3,7 +3,8 @@ BUILD ?= build
 CONFIG := signoff/walvis_dpd.toml
 PYTHON ?= python3
 
-.PHONY: all help vectors check-vectors check-model unit lint ci-function ci-layout ci signoff clean
+.PHONY: all help vectors check-vectors check-model unit lint ci-function ci-eco1 ci-layout ci signoff \
+  signoff-release-1.0 clean
 
 all: place
 
@@ -13,7 +14,9 @@ help:
 	@echo "unit           unit testbenches"
 	@echo "lint           lint the RTL"
 	@echo "ci             what CI runs on every landing"
-	@echo "signoff        full rebuild to GDS and the whole sign-off"
+	@echo "signoff        full rebuild to GDS and the whole sign-off, release 1.0 and the ECO"
+	@echo "eco1           the ECO of release 1.1 on the routed release database"
+	@echo "eco1-signoff   own checks, views and the sign-off of the ECO layout"
 	@echo "handoff        abstract, timing views and copies for chip integration"
 	@echo "margins        worst setup and hold by path group on the final layout"
 	@echo "picture        placement picture of the final layout"
@@ -50,6 +53,7 @@ include tools/checks.mk
 -include Makefile.backend
 -include Makefile.handoff
 -include Makefile.formal
+-include Makefile.eco
 
 # CI
 
@@ -58,13 +62,20 @@ ci-function:
 
 ci-layout: synth place equivalence early check-floorplan
 
-ci: check-model check-vectors unit fourstate-rtl ci-function ci-layout
+# The ECO's bench on its patched tree, beside the release's function checks.
+ci-eco1: eco1-model
+	signoff run $(ECO1_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/eco1_function
+
+ci: check-model check-vectors unit fourstate-rtl ci-function ci-eco1 ci-layout
 
 # SIGNOFF
-# The whole run rebuilds the layout to GDS first, then the project's own checks, then the command.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: finish clock-report check-slots checks check-floorplan handoff margins picture
+# The whole run rebuilds release 1.0 to GDS, runs the project's own checks and the command on it,
+# then does the same for the ECO of release 1.1 (Makefile.eco). SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+signoff: signoff-release-1.0 eco1-signoff
+
+signoff-release-1.0: finish clock-report check-slots checks check-floorplan handoff margins picture
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/walvis_dpd
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/vectors
+	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/vectors $(BUILD)/eco1

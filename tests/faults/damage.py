@@ -154,6 +154,20 @@ def sram_lead():
     print(f"damage: {delay} before {tap} made HB1xp67_ASAP7_75t_R in {path}")
 
 
+# ECO
+# The first new flop of the functional ECO loses its scan input in the ECO's final netlist.
+def eco_flop_unstitched():
+    path = FLOW / "final/walvis_dpd.v"
+    text = path.read_text()
+    flop = "u_solver.u_stream.clamped_parts[0]$_SDFFE_PP0P_"
+    match = re.search(r"\s\\" + re.escape(flop) + r"\s+\((.*?)\);", text, re.S)
+    if not match:
+        fail(f"{flop} not in {path}")
+    pins = replace_once(match.group(1), r"\.SI\([^)]*\)", ".SI(1'b0)", f"SI pin of {flop}")
+    rewrite(path, text[:match.start(1)] + pins + text[match.end(1):])
+    print(f"damage: SI of {flop} tied low in {path}")
+
+
 # SLOTS
 # The first scripted register of the slice is pushed 2 um to the right in the finished DEF.
 def slot_moved():
@@ -235,6 +249,7 @@ def arc_dropped():
 
 
 FAULTS = {
+    "eco_flop_unstitched": eco_flop_unstitched,
     "scan_si_tied": scan_si_tied,
     "scan_se_tied": scan_se_tied,
     "scan_buffer_removed": scan_buffer_removed,
@@ -251,9 +266,12 @@ FAULTS = {
 
 
 def main():
+    global FLOW
     parser = argparse.ArgumentParser(description="Plant one fault in the built files of a copied build.")
     parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("--flow", default="build/flow", help="the flow folder of the layout to damage")
     arguments = parser.parse_args()
+    FLOW = Path(arguments.flow)
     FAULTS[arguments.fault]()
 
 

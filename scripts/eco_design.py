@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+import argparse
+import json
+
+parser = argparse.ArgumentParser()
+parser.add_argument('tree', help='patched copy of the frozen tree, relative to the project root')
+parser.add_argument('--out', required=True)
+arguments = parser.parse_args()
+
+tree = arguments.tree.rstrip('/')
+design = json.load(open(f"{tree}/design.json"))
+
+
+def moved(path):
+    return f"{tree}/{path}"
+
+
+# RTL, BENCH AND MODEL FROM THE TREE
+# The bench runs from the project root, so it is told where the tree's vectors lie.
+design['files'] = [moved(path) for path in design['files']]
+design['inc'] = [moved(path) for path in design['inc']]
+bench = design['bench']
+bench['files'] = [moved(path) for path in bench['files']]
+bench['inc'] = [moved(path) for path in bench['inc']]
+cases = [moved(path) for path in bench['data']]
+if len(cases) != 1:
+    raise SystemExit(f"eco_design: the bench has {len(cases)} data folders, and +cases names one")
+bench['data'] = cases
+bench['plusargs'] = [f"{plusargs} +cases={cases[0]}" for plusargs in bench['plusargs']]
+design['model'] = moved(design['model'])
+
+with open(arguments.out, 'w') as channel:
+    json.dump(design, channel, indent=2)
+    channel.write('\n')

@@ -118,11 +118,12 @@ foreach group $pin_groups {
 # SCAN CHAINS
 # Each chain is traced from scan_in to scan_out through SI pins, repair cells and its lockup latch.
 # The scan loads of a net, found directly or behind the buffers and inverters of repair; the port
-# counts as a load too.
+# counts as a load too. On a routed layout the hold repair of shift mode puts up to 17 buffers in
+# front of a scan input, so the search goes 32 deep.
 proc scan_loads {net port} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set behind {}
     foreach net $nets {
       if {[$port getNet] eq $net} { lappend found port }

@@ -245,7 +245,7 @@ def source_words(seed):
 
 def simulate(design, word, register_key, constants):
     values = {}
-    for port in design.ports['input']:
+    for port in sorted(design.ports['input']):
         values[port] = constants[port] if port in constants else word(('port', port))
     pending = defaultdict(int)
     ready = []
@@ -499,8 +499,9 @@ def main():
     for port in new.ports['output']:
         if not port.startswith('scan_out') and old_values[port] != new_values[port]:
             fail(f"output {port} changes function; outputs are not patched")
+    new_sources = set(new_source.values())
     for source in old_by_source:
-        if source not in set(new_source.values()):
+        if source not in new_sources:
             fail(f"released register {source} is gone from the new netlist")
     if not candidates and not added_flops:
         fail("no register matches the names given as changed")

@@ -38,7 +38,7 @@ output             clock       sampled
 
 Ten fabric cycles after the release the testbench reads ID and then STATUS in
 back-to-back transfers. Each data phase must complete with OKAY and known
-data, and ID must read 0x5744_0001. Every sample is one check.
+data, and ID must read 0x5744_0001 (0x5744_0002 in the release 1.1 tree). Every sample is one check.
 
 The check runs on the RTL (the files of design.json with the SRAM models of
 ``tb/models`` and the clock gate model of ``tb/cells``) and on the synthesized

@@ -151,3 +151,39 @@ signed-off layout (run r06), and were fixed in the flow and the documents.
      - Both analyses load each macro with its Liberty power plus the specified
        power (52.2 mW in all), as the specification's Power section states.
      - sign-off power and ir checks; run r08
+   * - E1
+     - The ECO of release 1.1 found by simulation alone leaves the old ID: the
+       read data bits 1:0 differ only when the ID word is read, which random
+       register states and inputs hit in fewer than one pattern in 30,000.
+     - high
+     - The registers that the change rewrites are named (RESULT, read data,
+       readback data). The patch script proves each of them changed or equal,
+       and proves every net that it takes from the layout, with ABC.
+     - patch report (8 changed registers, ``u_ahb.hrdata[1:0]`` among them);
+       sign-off equiv of the ECO; bench ID check
+   * - E2
+     - A count that follows the stream's reads counts a word that is dropped
+       and read again under back-pressure twice, and a 6-bit count that is 64
+       too high reads right.
+     - medium
+     - The flags travel with the held coefficient and are added at the
+       transfer only. The bench reads RESULT in every iteration of the
+       back-pressure run.
+     - bench runs backpressure and core_reset (stall case)
+   * - E3
+     - A part at exactly -2.0, or one that rounds to -131072, is at the limit
+       but not saturated, and a count of the limit values would report it.
+     - medium
+     - The definition counts only values that the limit changes, and the
+       narrowing unit tells the negative cases apart by the fraction (more
+       than 32 at exponent 128).
+     - bench case narrowing (saturation run); model checks of the rounding
+       edges
+   * - E4
+     - The twelve new flops change the length of ten scan chains, and with it
+       the parity of their ``scan_out``, so a test program for release 1.0
+       fails on release 1.1.
+     - medium
+     - The integration notes give the lengths and parities of release 1.1,
+       and its chain order file is a hand-off view.
+     - scan shift checks on the ECO layout; views check of release 1.1

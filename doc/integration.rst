@@ -499,6 +499,32 @@ chain  flops  scan_out  fabric_clk flops, lockup  first flop                    
 15     874    true      none                      ``u_fft.u_cmul.total_re[24]``      ``u_fft.u_cmul.total_re[25]``
 =====  =====  ========  ========================  =================================  ============================================
 
+Release 1.1 adds the twelve flops of the saturation count to chains of the
+same clock, each next to its nearest chain neighbour while keeping the chains
+within one flop of each other (``build/eco1/flow/eco/function_eco.rpt``). The
+chain order file of release 1.1 holds the new order, and the parity of ten
+chains changes, so the test program must take the expected ``scan_out``
+values from that file and not from release 1.0's:
+
+=====  ===========  ===========  ==================
+chain  flops (1.0)  flops (1.1)  scan_out (1.1)
+=====  ===========  ===========  ==================
+0      873          874          true (was inverted)
+1      874          874          true
+2      873          874          true (was inverted)
+3, 4   874          874          true
+5      873          874          true (was inverted)
+6, 7   874          874          true
+8      873          874          true (was inverted)
+9      874          874          true
+10     873          875          inverted
+11     874          875          inverted (was true)
+12     874          875          inverted (was true)
+13     873          875          inverted
+14     874          875          inverted (was true)
+15     874          875          inverted (was true)
+=====  ===========  ===========  ==================
+
 The 13,978 flops and 10 latches are all on a chain. The full order of every
 chain is in the stitching record (``build/flow/scan_stitch/chains.tsv``), which
 is handed off as ``walvis_dpd_chains.tsv``.

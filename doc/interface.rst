@@ -1,8 +1,10 @@
 Walvis-DPD interface
 ====================
 
-This note gives what is seen at the ports and registers of ``walvis_dpd``,
-fully enough to verify the block from it. The arithmetic behind the
+This note gives what is seen at the ports and registers of ``walvis_dpd``
+release 1.1, fully enough to verify the block from it. Release 1.1 differs
+from release 1.0 only in ID and in RESULT bits 14:9 (section Saturation
+count). The arithmetic behind the
 coefficients is in the Walvis-DPD specification and in the model. A signal
 name in parentheses is the RTL signal that decides the behaviour described.
 
@@ -93,7 +95,7 @@ ERROR response and change nothing.
 ========  ===========  ======  ============  =========  ===================================================
 address   name         access  reset         reset by   bits
 ========  ===========  ======  ============  =========  ===================================================
-0x000     ID           R       0x5744_0001   constant   block identifier
+0x000     ID           R       0x5744_0002   constant   block identifier (release 1.0: 0x5744_0001)
 0x004     CONTROL      W       0             none       0: START, 1: RESTART (reads give 0)
 0x008     STATUS       R       0x0000_0002   see below  0: BUSY, 1: CORE_READY, 2: REJECTED, 31:3 read 0
 0x00C     CHAIN        RW      0             fabric     1:0: transmit chain of the next iteration, 31:2 read 0
@@ -121,11 +123,48 @@ bits   contents
 1:0    chain of the last iteration
 4      1 once an iteration has completed (the shadow holds a set)
 8      1 if the last iteration rejected its step
+14:9   CLAMPED, coefficient parts of the last stream that saturated (0 to 48)
 31:16  iterations completed, counting modulo 65,536
 =====  ==============================================================
 
 The other bits read 0. Shadow entry c holds coefficient c of the last stream
 and is replaced when that coefficient is transferred.
+
+Saturation count
+~~~~~~~~~~~~~~~~
+
+CLAMPED tells the firmware that the set which went to the actuator hit the
+18-bit limits, which means that the step size is too large for the chain.
+A coefficient part with FP32 value v saturates when r = rnd(v * 2**16),
+rounded to nearest with ties to even from the exact value, lies outside
+-131072 to 131071, or when v is an infinity or a NaN. The port then carries the
+limit, as in release 1.0. A part whose limit equals r does not count:
+
+===============================  ===============  ======
+v                                r                counts
+===============================  ===============  ======
+2 - 64 ulp (2 - 2**-17) and up   131072 or more   yes
+2 - 65 ulp                       131071           no
+-2.0 down to -2.0 - 32 ulp       -131072          no
+-2.0 - 33 ulp and below          -131073 or less  yes
+infinity, NaN                                     yes
+===============================  ===============  ======
+
+An ulp here is that of v, 2**-23 just below 2 and 2**-22 from 2 up, and
+ties go to the even integer, so 2 - 64 ulp gives 131071.5 and rounds up into
+saturation, while -2.0 - 32 ulp gives -131072.5 and rounds to the limit.
+
+Each part is counted once, at the transfer of its coefficient
+(``coef_valid`` and ``coef_ready`` high), however long ``coef_ready`` holds the
+port, so the stream's re-reads after back-pressure are not counted again
+(``u_solver.u_stream.clamped_parts``). The count describes the set that was
+streamed: the new set after an accepted step, the stored set after a rejected
+step, and the unit set (count 0) after RESTART or when the chain has no valid
+set. RESULT, with its count, is loaded in the cycle after the transfer of
+coefficient 23, so CLAMPED is settled when STATUS.BUSY reads 0, like REJECTED,
+and keeps its value through the next iteration until that iteration's
+coefficient 23 is transferred. A core reset clears it. Release 1.0 reads 0 in
+bits 14:9, and the ID tells the two apart.
 
 Writes to ID, STATUS and the readback registers are ignored with OKAY, also
 while the core is in reset. A settings write takes effect at the end of its

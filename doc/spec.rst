@@ -364,6 +364,15 @@ exact FP32 value. The transfer of coefficient c also writes it into the
 24-entry readback shadow. The iteration ends with the transfer of coefficient
 23.
 
+From release 1.1 the stream also counts the parts whose rounded value lies
+outside the 18-bit range, or which are not finite, once each at their
+transfer, and RESULT reports the count of the last stream (Walvis-DPD
+interface, section Saturation count). Each narrowing unit flags its part with
+the value, two cycles after the word, and the stream keeps the two flags with
+the held coefficient and adds them at the transfer, so a word that is dropped
+and read again under back-pressure is counted once. The count costs 12
+registers, which the ECO of release 1.1 places in the routed release layout.
+
 Start and settings
 ------------------
 

@@ -95,6 +95,13 @@ words       contents
 The RESULT count is the iteration count that RESULT reports after the
 iteration, counted from a core reset before the first iteration of the file.
 
+The release 1.1 tree (``make eco1-tree``, from the patches in ``eco/``) adds
+CLAMPED to the header in bits 14:9, the parts of the streamed set that saturate
+(Walvis-DPD interface, section Saturation count). There ``fp32.narrow`` gives
+each part's narrowed value together with its saturation flag, and the model's
+checks compare the flag with exact rational arithmetic on the rounding edges.
+``make eco1-model`` runs those checks and regenerates the tree's vectors.
+
 The stimulus is a closed loop. The reference is a random multitone of 81 bins
 around DC, periodic in 256 samples, at an RMS level of 0.2 of full scale. The
 actuator applies the chain's current coefficients to the 24 basis signals of

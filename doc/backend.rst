@@ -155,6 +155,49 @@ at -13.5 ps in shift mode at SS, inserted 675 hold buffers (near misses are
 padded to the margin too) and routed 1,329 nets again in 33 s. The routed
 database and the finished views come from ``build/flow/eco``.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 adds the saturation count to the routed layout of release 1.0 as
+an ECO, so the released RTL, constraints and flow stay untouched and ``make``
+still rebuilds release 1.0 (``Makefile.eco``, ``make eco1``). The steps are:
+
+1. The patches in ``eco/`` (RTL, model, testbench) are applied to a copy of
+   the frozen tree in ``build/eco1/tree``, and its RTL is synthesized with the
+   release's script into ``build/eco1/flow/synth``.
+2. ``scripts/eco_patch.py`` compares the release's final netlist with the new
+   netlist. Registers keep their names, so each netlist is cut at register
+   outputs, inputs and macro outputs, which both share. The registers that the
+   change rewrites are named in ``Makefile.eco`` (RESULT, the slave's read
+   data and the readback data). ABC proves each of them changed or equal on a
+   miter of their two fan-in cones, and the proof found eight changed data
+   pins, ``u_seq.result[14:9]`` and ``u_ahb.hrdata[1:0]``. Every other register
+   is compared by simulation with 4,096 random words, and a difference there
+   stops the script.
+3. The new cones are copied from the new netlist up to nets that the layout
+   already has. A net is taken from the layout only where its simulation words
+   equal a released net's and ABC proves the two equal (139 nets). The
+   released cells that only fed the replaced pins are removed. The patch has
+   113 cells, 12 flops and 26 removed cells (``build/eco1/patch.rpt``).
+4. ``flow/function_eco.tcl`` applies the patch to the routed database, swaps
+   the new flops to scan flops and stitches each into a chain of its clock
+   next to its nearest neighbour, places the new cells at the centre of their
+   pins and legalizes them with every released cell locked, hangs the new
+   flops on the nearest leaf of the solver's gated clock, repairs setup and
+   hold in both modes with the released cells untouched, routes the changed
+   nets incrementally, fills and extracts. It stops if a released cell moved.
+5. The unchanged finish stage, the clock report, the slot check, the four-state
+   and scan shift checks, the floorplan check and the hand-off views then run
+   on the ECO's folder, ``build/eco1/flow``.
+
+Simulation alone would have missed the ID: bits 1:0 of the read data change
+only when the ID word is read, which random states and inputs reach in fewer
+than one pattern in 30,000 (review row E1). The names in ``Makefile.eco`` are
+therefore part of the change, and a change to a register that is not named and
+shows only under such a rare condition would pass the script. The sign-off's
+equivalence check of the ECO's final netlist against the new netlist is the
+proof that covers it.
+
 Clock report
 ------------
 

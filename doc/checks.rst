@@ -306,6 +306,30 @@ scan_buffer_removed  final netlist, the hold buffer before the SI     ``scan-shi
                      pin of position 402 of chain 15 removed
 ===================  ===============================================  =====================  ===============================================
 
+The ECO of release 1.1 has its own faults in ``signoff/walvis_dpd_eco1.toml``,
+on the ECO's folder ``build/eco1/flow``:
+
+==============================  ============================================  =========================  ============================================
+fault                           damaged input                                 check                      message
+==============================  ============================================  =========================  ============================================
+eco_changed_register_unnamed    ``Makefile.eco``, ``u_seq.result*`` left out  ``make eco1-patch-check``  ``changes but its register is not named``
+                                of the registers that the change rewrites
+eco_flop_unstitched             ECO final netlist, SI of                      scan trace                 ``chain 13``
+                                ``clamped_parts[0]`` tied low
+eco_slot_moved                  ECO final DEF, the first slot register        slot check                 ``scripted registers more than 1.0 um from
+                                moved 2 um                                                               their slots``
+eco_clock_slew                  ECO final DEF, as ``clock_slew``              ``clock-report``           ``clock tree pins over 60 ps at the typical
+                                                                                                         corner``
+==============================  ============================================  =========================  ============================================
+
+The first fault leaves out the RESULT field, which simulation sees. Leaving out
+the read data instead (the ID bits) passes the script, because simulation does
+not reach the ID read. The target also compares its patch with the built one,
+and a first try of the fault with the ID left out failed on that comparison
+alone. The sign-off's
+equivalence check covers that case (Walvis-DPD clock tree, routing and
+finishing, section Functional ECO of release 1.1).
+
 The commands run a check without remaking the layout. Our stamps have FORCE
 prerequisites and a copy need not keep the files' times, so every make command
 marks the built file that heads its stage chain as old with ``-o`` (the

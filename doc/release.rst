@@ -1,5 +1,34 @@
-Walvis-DPD release 1.0
-======================
+Walvis-DPD releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the coefficient saturation count to RESULT bits 14:9 and
+reads 0x5744_0002 in ID (Walvis-DPD interface, section Saturation count).
+Nothing else changes at the ports or registers: no port, pin, clock, mode or
+register address. The change was made as an ECO on the routed layout of
+release 1.0, whose RTL, constraints and flow stay frozen, so ``make`` still
+rebuilds release 1.0 as it was released. The patches in ``eco/`` change the
+RTL, the model and the testbench of a copy of the frozen tree, and the ECO
+stage brings the changed logic into the routed database (Walvis-DPD clock
+tree, routing and finishing, section Functional ECO of release 1.1).
+
+``make handoff`` writes the release 1.1 views into ``build/handoff_1.1``,
+beside the release 1.0 views in ``build/handoff``, with the same file names,
+their check and the read-back table. For the SoC, release 1.1 changes:
+
+- the netlist, GDS, SPEF and Liberty views (12 more flops, 113 more logic
+  cells, 24 repair buffers, 26 cells removed, no released cell moved),
+- the scan chain order: ten chains change parity, and chains 10 to 15 hold
+  875 flops (integration notes, section Test),
+- the ID and RESULT values that firmware reads.
+
+The LEF abstract, pins, outline, supply pins, clock ports and constraints
+are those of release 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``walvis_dpd`` to chip integration as a hardened block:
 four complex multiply-accumulate lanes, the FP32 solver and nine SRAM macros
@@ -9,7 +38,7 @@ commit 0dde0af, and the routed layout is the one that runs r06 and r08 signed
 off (r08 on commit 0d6ee64, whose figures the README gives).
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views into ``build/handoff`` and ends with their
 check. The integration notes (section Hand-off views) describe each file.
@@ -29,7 +58,7 @@ read-back                   ``compare.rst``
 ==========================  ========================================================
 
 Checks
-------
+~~~~~~
 
 The block is signed off by the installed ``signoff`` command, which the
 repository does not contain. ``make signoff`` rebuilds the layout from the
@@ -54,7 +83,7 @@ hold the proofs and the white-box check of the mutant survivors, and run
 outside ``make signoff`` because the proofs take about 35 minutes.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The fakeram macros have typical Liberty views only. Every SRAM path is
   timed on them with a 10% derate, and the power (65.4 mW at TT on the
@@ -78,7 +107,7 @@ Known limits
   requirements. The size check passes under either figure.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools of ``tools/README.rst``, the installed
 ``signoff`` command and ``build/`` pointing at a folder with about 30 GB free:

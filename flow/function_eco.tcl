@@ -377,18 +377,19 @@ close $channel
 set lengths_before [dict map {chain order} $chains { llength $order }]
 
 # The pin or port on a stage's output net that leads on to the next chain input (a scan flop's
-# SI, a lockup latch's D or a scan output), through the hold buffers that the release put there.
+# SI, a lockup latch's D or a scan output), through the hold buffers that the release put there,
+# and the last input pin on that way, where a new flop is put in.
 proc chain_reach {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   set pin [[$iterm getMTerm] getName]
-  if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop [plain [$inst getName]]] }
-  if {[string match DLL* $master] && $pin eq "D"} { return [list latch [plain [$inst getName]]] }
+  if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop [plain [$inst getName]] $iterm] }
+  if {[string match DLL* $master] && $pin eq "D"} { return [list latch [plain [$inst getName]] $iterm] }
   if {$pin ne "A" || ![regexp {^(BUF|HB|INV)} $master]} { return "" }
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} { return "" }
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+    if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName] $iterm] }
   }
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
@@ -469,7 +470,7 @@ while {[llength $waiting] > 0} {
 
   # The stage after the neighbour, as the record has it, must be what the wires lead to.
   set output [[$neighbour findITerm QN] getNet]
-  lassign [chain_load $output] load kind reached
+  lassign [chain_load $output] load kind reached cut
   set next [lindex $order [expr {$index + 1}]]
   if {$next eq ""} {
     set expected port
@@ -488,11 +489,16 @@ while {[llength $waiting] > 0} {
     set net [odb::dbNet_create $block "scan_chain_${chain}_eco_[incr scan_nets]"]
     $flop_output connect $net
   }
-  $load disconnect
-  $load connect $net
-  [$inst findITerm SI] connect $output
+  # The new flop goes in at the chain input itself. A buffer or inverter on the way may also
+  # drive functional loads (run r11 moved one such inverter and broke 74 lane registers), so
+  # nothing before the last pin is moved.
+  if {$cut eq ""} { stop "chain $chain: [lindex $order $index 0] drives its scan output without a buffer" }
+  set before [$cut getNet]
+  $cut disconnect
+  $cut connect $net
+  [$inst findITerm SI] connect $before
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-  foreach changed [list $net $output [[$neighbour findITerm SE] getNet]] { mark_net $changed }
+  foreach changed [list $net $before [[$neighbour findITerm SE] getNet]] { mark_net $changed }
   set name [plain [$inst getName]]
   set root [dict get $flop_clock [$inst getName]]
   dict set chains $chain [linsert $order [expr {$index + 1}] [list $name $root]]

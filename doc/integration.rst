@@ -9,7 +9,9 @@ integration needs beyond the Walvis-DPD interface note.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views into ``build/handoff/`` from the
+``make handoff`` writes the release 1.1 views into ``build/handoff_1.1/`` from
+the ECO layout of ``build/eco1/flow``, with the same file names, and the
+release 1.0 views into ``build/handoff/`` from the
 routed database of ``build/flow/eco`` (after the hold ECO) and the finished views of
 ``build/flow/final``. It depends on ``make finish``, reruns a view only when
 the content of its inputs changes, and ends with the read-back and the check
@@ -573,6 +575,9 @@ current, one engine            93.4 mA at 0.70 V (187 mA for both engines)
 static IR drop, VDD            7.21 mV (1.03%), at ``u_buffer_a``
 static IR drop, VSS            6.38 mV (0.91%), at ``u_buffer_b``
 =============================  =================================================
+
+Release 1.1 draws 65.40 mW on the same workload and drops 1.03% on VDD (run
+r12), so these figures hold for it too.
 
 The chip's budget is 3% of the supply on each rail, 21.0 mV at TT (the locked
 sign-off limits, ``ir_drop_pct = 3``), and the drop of the SoC's grid down to

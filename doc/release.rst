@@ -27,6 +27,16 @@ their check and the read-back table. For the SoC, release 1.1 changes:
 The LEF abstract, pins, outline, supply pins, clock ports and constraints
 are those of release 1.0.
 
+The ECO layout was signed off by ``make eco1-signoff SIGNOFF_ARGS=--record``
+on adfc469 (run r12): SIGNOFF PASS with 30 checks, the ``[frozen]`` check
+against the final layout of release 1.0, the goals of at most 500 added cells
+and no moved cell (145 and 0), equivalence against the resynthesized patched
+RTL, and the four faults of the ECO's own checks. The own checks passed on
+the ECO layout in the same run. Setup slack is +15.9 ps and hold +9.0 ps over
+every mode and corner, power 65.4 mW and IR drop 1.03%, as in release 1.0
+(``runs/r12_eco1_signoff.rst``). The release run of the ECO configuration is
+run r13. The known limits of release 1.0 below hold for release 1.1 too.
+
 Release 1.0
 -----------
 

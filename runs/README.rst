@@ -19,13 +19,16 @@ r07    synthesis, LANES = 3 trial  27ca887          n/r    n/r  n/r   n/r       
 r08    whole sign-off, PASS        0d6ee64          +14.5  0    +8.3  0         0    12,095
 r09    release run, PASS           c1e4d45          +14.5  0    +8.3  0         0    12,095
 r10    whole sign-off, PASS        b4204b6          +14.5  0    +8.3  0         0    12,095
+r11    release 1.0 PASS; ECO fail  d64f0f2          +14.5  0    +8.3  0         0    12,095
+r12    ECO sign-off, PASS          adfc469          +15.9  0    +9.0  0         0    12,109
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
 hold is the worst of both modes and every corner, and WNS is the worst setup
 at SS in functional mode. ``signoff.csv`` is written by the sign-off command
-(``make signoff SIGNOFF_ARGS=--record``) and holds the figures of run r08,
-which equal those of run r06.
+(``make signoff SIGNOFF_ARGS=--record``) and holds the figures of release
+1.0 from run r11, which equal those of runs r06 and r08, and the figures of
+the ECO (``walvis_dpd_eco1``) from run r12.
 
 Run r10 was ``make signoff`` from a clean worktree of b4204b6, the commit
 after the release that holds the make recipe fix and the review table. It

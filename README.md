@@ -16,57 +16,66 @@ clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 The placement picture is drawn by `make picture` from the final layout of run
 r08, west to east as the data flows. The routed layout is in `runs/layout.png`.
 
+## Release 1.1
+
+Release 1.1 adds the coefficient saturation count to RESULT bits 14:9 and
+reads 0x5744_0002 in ID (`doc/interface.rst`, section Saturation count;
+release notes in `doc/release.rst`). It was made as an ECO on the routed
+layout of release 1.0: the patches in `eco/` change a copy of the frozen
+RTL, model and testbench, and `make eco1` patches the routed release database
+with 145 cells, removes 26 and moves none. Release 1.0 stays buildable as it
+was released (`make finish`, `make handoff` writes both releases' views).
+
+The ECO is **signed off**: `make eco1-signoff SIGNOFF_ARGS=--record` on
+adfc469 gave SIGNOFF PASS with 30 checks (run r12,
+`runs/r12_eco1_signoff.rst`), the `[frozen]` check and the ECO's goals
+included, and the own checks passing on the ECO layout. The release half of
+`make signoff` gave SIGNOFF PASS on d64f0f2 (run r11), where the ECO half
+failed equivalence; the fix touched only the ECO's files, and the release
+half was not run again on adfc469. The release run of the ECO configuration
+is run r13.
+
 ## Release 1.0
 
-This is release 1.0 of `walvis_dpd` for chip integration (release notes in
-`doc/release.rst`). The design is **signed off**: the whole sign-off run of
-`make signoff` gave SIGNOFF PASS on commit 0d6ee64 (run r08,
-`runs/r08_signoff_pass.rst`), with the locked die-area goal, every planted
-fault of the project's own checks caught, and the own checks passing in the
-same run. Release 1.0 is commit c1e4d45. Its commits after 0d6ee64 change
-only documents, the run records and the testbench's contention cases, and the
-release run `make signoff SIGNOFF_ARGS=--release` on c1e4d45 (run r09,
-`runs/r09_release.rst`) gave SIGNOFF PASS under the release bars, with every
-figure equal to run r08's. The last whole run, `make signoff` on b4204b6
-(run r10), also gave SIGNOFF PASS with the same figures.
-
-Closed in this release: the hand-off views of `make handoff` (GDS, LEF, SS,
-TT and FF Liberty, netlist, SPEF at each corner, SDC by mode, slice script
-and scan chain order) with their check and the read-back of the timing views
-against the routed block, the integration and interface notes, the margins by
-path group, the scan shift on the final netlist with SDF delays, and the
-proofs of three mutant survivors. Open: two mutant survivors (28 and 105),
-listed in `signoff/pending` with their reasons. The RTL is frozen
+Release 1.0 of `walvis_dpd` was signed off by the whole sign-off run of
+`make signoff` on commit 0d6ee64 (run r08, `runs/r08_signoff_pass.rst`), and
+its release run `make signoff SIGNOFF_ARGS=--release` on the release commit
+c1e4d45 (run r09) gave SIGNOFF PASS under the release bars. Runs r10 and r11
+repeated the whole sign-off with the same figures. The RTL is frozen
 (specification, section RTL freeze), and the outline is die 399.60 x 99.90 um,
-core 395.28 x 95.58 um.
+core 395.28 x 95.58 um. Open: two mutant survivors (28 and 105), listed in
+`signoff/pending` with their reasons.
 
 ## Targets and results
 
-Every figure comes from run r08 on commit 0d6ee64 unless the last column says
-otherwise.
+Release 1.0 figures come from run r08 on commit 0d6ee64, release 1.1 figures
+from run r12 on commit adfc469.
 
-| target | limit | measured | run, commit |
+| target | limit | release 1.0 (r08, 0d6ee64) | release 1.1 (r12, adfc469) |
 |---|---|---|---|
-| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | r08, 0d6ee64 |
-| iteration_cycles (workload) | 36,000 | 33,272 | r08, 0d6ee64 |
-| gram_cycles (workload) | 10,375 | 10,371 | r08, 0d6ee64 |
-| RTL lines and branches covered | 90% | 99.4%, 98.8% | r08, 0d6ee64 |
-| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | r08, 0d6ee64 |
-| die area (locked goal) | 39,920.1 um2 | 39,920.04 um2 (399.60 x 99.90 um, 52.09% at the floorplan) | r08, 0d6ee64 |
-| setup slack, every mode and corner | 0 | +14.5 ps (`scan_in[8]`, SS, functional) | r08, 0d6ee64 |
-| setup slack, core_clk register to register | 0 | +37.2 ps (transform, SS) | r08, 0d6ee64 |
-| hold slack, every mode and corner | 0 | +8.3 ps (FF, shift) | r08, 0d6ee64 |
-| clock-pin slew at TT | 60 ps | 31.6 ps at the clock pins (sign-off), 37.6 ps on every tree pin (own report) | r08, 0d6ee64 |
-| port-register skew | 50 ps | 8.0 ps (SS) | r08, 0d6ee64 |
-| SRAM clock lead at TT | 50 to 100 ps | 60.7 to 80.2 ps | r08, 0d6ee64 |
-| static IR drop per rail | 3% | 1.03% (VDD) | r08, 0d6ee64 |
-| SLVT share of cells | 35% | 0% | r08, 0d6ee64 |
-| DRC | no marker beyond a stock block | none beyond the stock cells' | r08, 0d6ee64 |
-| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | r08, 0d6ee64 |
-| own checks, planted faults caught | all | 13 of 13 | r08, 0d6ee64 |
-| scan shift on the final netlist, SS and FF delays | pass | 69 passed, 0 failed | r08, 0d6ee64 |
-| timing views against the routed block | 5 ps or 2% | within 1.1 ps at SS, TT and FF | r08, 0d6ee64 |
-| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | r08, 0d6ee64 |
+| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | bit-exact, RESULT with CLAMPED and ID checked in all 12 runs |
+| iteration_cycles (workload) | 36,000 | 33,272 | 33,272 |
+| gram_cycles (workload) | 10,375 | 10,371 | 10,371 |
+| RTL lines and branches covered | 90% | 99.4%, 98.8% | 99.5%, 98.9% |
+| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | 28 of 30 (93.3%), 16 of 20 (80%) |
+| die area (locked goal) | 39,920.1 um2 | 39,920.04 um2 (399.60 x 99.90 um, 52.09% at the floorplan) | 39,920.04 um2, outline frozen |
+| ECO cells added (goal) | 500 | n/a | 145 (113 logic, 12 flops, 20 repair buffers), 26 removed |
+| released cells moved (goal) | 0 | n/a | 0; ports, pins, pin order, outline, placement and clock tree kept (`[frozen]`) |
+| nets rerouted (recorded) | none | n/a | 426 |
+| setup slack, every mode and corner | 0 | +14.5 ps (`scan_in[8]`, SS, functional) | +15.9 ps (same path) |
+| setup slack, core_clk register to register | 0 | +37.2 ps (transform, SS) | +37.2 ps (transform, SS) |
+| hold slack, every mode and corner | 0 | +8.3 ps (FF, shift) | +9.0 ps (TT, shift) |
+| clock-pin slew at TT | 60 ps | 31.6 ps at the clock pins (sign-off), 37.6 ps on every tree pin (own report) | 33.2 ps (sign-off), 38.7 ps (own report) |
+| port-register skew | 50 ps | 8.0 ps (SS) | 7.8 ps (SS) |
+| SRAM clock lead at TT | 50 to 100 ps | 60.7 to 80.2 ps | 60.7 to 80.3 ps |
+| static IR drop per rail | 3% | 1.03% (VDD) | 1.03% (VDD) |
+| SLVT share of cells | 35% | 0% | 0% |
+| DRC | no marker beyond a stock block | none beyond the stock cells' | none beyond the stock cells' |
+| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | passed, equivalence against the resynthesized RTL |
+| own checks, planted faults caught | all | 13 of 13 | 4 of 4 of the ECO's own |
+| scan shift on the final netlist, SS and FF delays | pass | 69 passed, 0 failed | 69 passed, 0 failed |
+| timing views against the routed block | 5 ps or 2% | within 1.1 ps at SS, TT and FF | pass at SS, TT and FF |
+| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | 65.4 mW, 52.2 mW of it in the SRAM macros |
 
 Power, IR drop and every SRAM path rest on the typical-only fakeram views,
 with each macro loaded by its Liberty power plus the specified macro power
@@ -85,7 +94,8 @@ and the lane decision are in the specification, section Size (run r07).
 | `constraints/` | SDC by mode, and the layout's own SDC |
 | `flow/` | layout scripts, one a stage |
 | `scripts/` | own checks and small generators |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, the locked limits and the open items |
+| `eco/` | the patches of release 1.1 to the frozen RTL, model and testbench |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the in-house tools, with their versions |
 
@@ -99,6 +109,9 @@ It needs the installed `signoff` command (the project's sign-off, which the
 repository does not contain), Verilator, Python 3 with NumPy, OpenROAD and
 the tools listed in `tools/README.rst`. `make help` lists the other targets,
 among them the unit testbenches (`make unit`), the flow stages (`make synth`,
-`make place`, `make route`, `make eco`, `make finish`), the hand-off views
-(`make handoff`) and the full rebuild with the whole sign-off and the
-project's own checks (`make signoff`).
+`make place`, `make route`, `make eco`, `make finish`), the ECO of release
+1.1 (`make eco1`, `make eco1-signoff`), the hand-off views (`make handoff`)
+and the full rebuild with the whole sign-off of both releases and the
+project's own checks (`make signoff`). CI also runs the ECO configuration's
+lock, design and bench checks on the patched tree, which adds about a minute
+(the whole of `.ci/run` took 13 to 14 minutes in earlier clean clones).

@@ -34,8 +34,9 @@ and no moved cell (145 and 0), equivalence against the resynthesized patched
 RTL, and the four faults of the ECO's own checks. The own checks passed on
 the ECO layout in the same run. Setup slack is +15.9 ps and hold +9.0 ps over
 every mode and corner, power 65.4 mW and IR drop 1.03%, as in release 1.0
-(``runs/r12_eco1_signoff.rst``). The release run of the ECO configuration is
-run r13. The known limits of release 1.0 below hold for release 1.1 too.
+(``runs/r12_eco1_signoff.rst``). The release run of the ECO configuration
+(run r13) gave SIGNOFF PASS with 31 checks under the release bars. The
+known limits of release 1.0 below hold for release 1.1 too.
 
 Release 1.0
 -----------

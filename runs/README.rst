@@ -21,6 +21,7 @@ r09    release run, PASS           c1e4d45          +14.5  0    +8.3  0         
 r10    whole sign-off, PASS        b4204b6          +14.5  0    +8.3  0         0    12,095
 r11    release 1.0 PASS; ECO fail  d64f0f2          +14.5  0    +8.3  0         0    12,095
 r12    ECO sign-off, PASS          adfc469          +15.9  0    +9.0  0         0    12,109
+r13    ECO release run, PASS       adfc469          +15.9  0    +9.0  0         0    12,109
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,

@@ -33,7 +33,8 @@ included, and the own checks passing on the ECO layout. The release half of
 `make signoff` gave SIGNOFF PASS on d64f0f2 (run r11), where the ECO half
 failed equivalence; the fix touched only the ECO's files, and the release
 half was not run again on adfc469. The release run of the ECO configuration
-is run r13.
+(`signoff run signoff/walvis_dpd_eco1.toml --release`, run r13) gave SIGNOFF
+PASS with 31 checks under the release bars, record included.
 
 ## Release 1.0
 

@@ -19,7 +19,7 @@ beside the release 1.0 views in ``build/handoff``, with the same file names,
 their check and the read-back table. For the SoC, release 1.1 changes:
 
 - the netlist, GDS, SPEF and Liberty views (12 more flops, 113 more logic
-  cells, 24 repair buffers, 26 cells removed, no released cell moved),
+  cells, 20 repair buffers, 26 cells removed, no released cell moved),
 - the scan chain order: ten chains change parity, and chains 10 to 15 hold
   875 flops (integration notes, section Test),
 - the ID and RESULT values that firmware reads.

@@ -22,6 +22,7 @@ r10    whole sign-off, PASS        b4204b6          +14.5  0    +8.3  0         
 r11    release 1.0 PASS; ECO fail  d64f0f2          +14.5  0    +8.3  0         0    12,095
 r12    ECO sign-off, PASS          adfc469          +15.9  0    +9.0  0         0    12,109
 r13    ECO release run, PASS       adfc469          +15.9  0    +9.0  0         0    12,109
+r14    both releases, PASS twice   36ea1b0          +15.9  0    +9.0  0         0    12,109
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -36,3 +37,9 @@ after the release that holds the make recipe fix and the review table. It
 gave SIGNOFF PASS with 30 checks in 64 minutes, lock, goals, faults (13 of 13)
 and record included, every figure equal to run r08's, and the own checks
 passing in the same run.
+
+Run r14 was ``make signoff SIGNOFF_ARGS=--record`` from a clean worktree of
+36ea1b0. Both configurations gave SIGNOFF PASS (29 and 30 checks) with the own
+checks passing on both layouts; its row gives the ECO's figures, and release
+1.0's equal run r08's (``r14_whole_signoff.rst``). The layouts came from the
+build folder, where make found them up to date.

@@ -35,8 +35,11 @@ RTL, and the four faults of the ECO's own checks. The own checks passed on
 the ECO layout in the same run. Setup slack is +15.9 ps and hold +9.0 ps over
 every mode and corner, power 65.4 mW and IR drop 1.03%, as in release 1.0
 (``runs/r12_eco1_signoff.rst``). The release run of the ECO configuration
-(run r13) gave SIGNOFF PASS with 31 checks under the release bars. The
-known limits of release 1.0 below hold for release 1.1 too.
+(run r13) gave SIGNOFF PASS with 31 checks under the release bars. The whole
+``make signoff`` on 36ea1b0 gave SIGNOFF PASS on both configurations, with the
+own checks passing on both layouts, from a clean worktree (run r14) and from
+an empty build folder (run r15), where both layouts were rebuilt to the same
+DEF and netlist. The known limits of release 1.0 below hold for release 1.1 too.
 
 Release 1.0
 -----------

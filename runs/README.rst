@@ -23,6 +23,7 @@ r11    release 1.0 PASS; ECO fail  d64f0f2          +14.5  0    +8.3  0         
 r12    ECO sign-off, PASS          adfc469          +15.9  0    +9.0  0         0    12,109
 r13    ECO release run, PASS       adfc469          +15.9  0    +9.0  0         0    12,109
 r14    both releases, PASS twice   36ea1b0          +15.9  0    +9.0  0         0    12,109
+r15    both, from an empty build   36ea1b0          +15.9  0    +9.0  0         0    12,109
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -43,3 +44,7 @@ Run r14 was ``make signoff SIGNOFF_ARGS=--record`` from a clean worktree of
 checks passing on both layouts; its row gives the ECO's figures, and release
 1.0's equal run r08's (``r14_whole_signoff.rst``). The layouts came from the
 build folder, where make found them up to date.
+
+Run r15 repeated it from an empty build folder: make rebuilt both layouts
+to the same DEF and netlist, and both configurations gave SIGNOFF PASS again
+with the same figures (``r15_clean_build.rst``).

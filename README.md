@@ -29,10 +29,13 @@ was released (`make finish`, `make handoff` writes both releases' views).
 The ECO is **signed off**: `make eco1-signoff SIGNOFF_ARGS=--record` on
 adfc469 gave SIGNOFF PASS with 30 checks (run r12,
 `runs/r12_eco1_signoff.rst`), the `[frozen]` check and the ECO's goals
-included, and the own checks passing on the ECO layout. The release half of
-`make signoff` gave SIGNOFF PASS on d64f0f2 (run r11), where the ECO half
-failed equivalence; the fix touched only the ECO's files, and the release
-half was not run again on adfc469. The release run of the ECO configuration
+included, and the own checks passing on the ECO layout. The whole
+`make signoff SIGNOFF_ARGS=--record` then gave SIGNOFF PASS on both
+configurations with the own checks passing on both layouts, on 36ea1b0 from
+a clean worktree (run r14, `runs/r14_whole_signoff.rst`) and again from an
+empty build folder (run r15, `runs/r15_clean_build.rst`), where make rebuilt
+both layouts from the committed files to the same DEF and netlist. The
+release run of the ECO configuration
 (`signoff run signoff/walvis_dpd_eco1.toml --release`, run r13) gave SIGNOFF
 PASS with 31 checks under the release bars, record included.
 

@@ -7,6 +7,7 @@ CHECKS_SIM = $(SIMULATOR) sim --threads 2 --build-threads 2 --timescale 1ns/1ps
 FOURSTATE_RTL ?= $(RTL_FILES)
 FOURSTATE_NETLIST ?= $(FLOW)/synth/walvis_dpd.v
 FOURSTATE_TB ?= tests/fourstate/fourstate_tb.sv
+FOURSTATE_ARGS ?=
 SCAN_NETLIST ?= $(FLOW)/detail_place/walvis_dpd.v
 SCAN_RECORD ?= $(FLOW)/scan_stitch/chains.tsv
 SCAN_FINAL_NETLIST ?= $(FLOW)/final/walvis_dpd.v
@@ -60,7 +61,7 @@ fourstate-rtl:
 	@printf '%s\n' tb/models/*.sv tb/cells/*.sv $(FOURSTATE_RTL) $(FOURSTATE_TB) \
 	  > $(CHECKS)/fourstate_rtl/files.f
 	@$(checks_simulate); status=0; \
-	simulate $(CHECKS)/fourstate_rtl --top fourstate_tb -f $(CHECKS)/fourstate_rtl/files.f || status=1; \
+	simulate $(CHECKS)/fourstate_rtl --top fourstate_tb -f $(CHECKS)/fourstate_rtl/files.f $(FOURSTATE_ARGS) || status=1; \
 	echo "$$count"; exit $$status
 
 # The kit's specify blocks hold only zero delays and zero limits, so the netlists run without
@@ -71,7 +72,7 @@ fourstate-netlist: $(FOURSTATE_NETLIST) $(CELL_MODELS)
 	  > $(CHECKS)/fourstate_netlist/files.f
 	@$(checks_simulate); status=0; \
 	simulate $(CHECKS)/fourstate_netlist -nospecify --top fourstate_tb -f $(CELL_MODELS) \
-	  -f $(CHECKS)/fourstate_netlist/files.f || status=1; \
+	  -f $(CHECKS)/fourstate_netlist/files.f $(FOURSTATE_ARGS) || status=1; \
 	echo "$$count"; exit $$status
 
 # SCAN SHIFT
@@ -102,7 +103,7 @@ scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 SCAN_CORNERS = SS:max FF:min
 
 # One session a corner. The SDF is renamed into place only when the session has written it whole.
-$(SCAN_SDF)/walvis_dpd_%.sdf: $(SCAN_FINAL_DEF) $(SCAN_FINAL_SPEF) scripts/write_sdf.tcl flow/kit.tcl constraints/shift.sdc
+$(SCAN_SDF)/walvis_dpd_%.sdf: $(SCAN_FINAL_DEF) $(SCAN_FINAL_SPEF) scripts/write_sdf.tcl flow/kit.tcl $(SHIFT_SDCS)
 	@mkdir -p $(@D)
 	@rm -f $@.partial; start=$$(date +%s); \
 	SDF_CORNER=$* SDF_DEF=$(SCAN_FINAL_DEF) SDF_SPEF=$(SCAN_FINAL_SPEF) SDF_FILE=$@.partial \

@@ -24,7 +24,7 @@ SYNTH_RTL = $(addprefix $(FLOW)/synth/rtl/,$(RTL_FILES))
 
 define synth_recipe
 	rm -rf $(FLOW)/synth/rtl && mkdir -p $(FLOW)/synth/rtl && cp --parents $(RTL_FILES) $(FLOW)/synth/rtl/
-	$(SYNTH) tools/synth.tcl $(FLOW)/synth constraints/func.sdc $(SYNTH_RTL) > $(FLOW)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(FLOW)/synth $(SDC_DIR)/func.sdc $(SYNTH_RTL) > $(FLOW)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(FLOW)/synth.log
 endef
@@ -32,7 +32,7 @@ endef
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down. Scan outputs are taken off both sides and scan_en is held.
-EQUIV_DIR = $(realpath $(BUILD))/flow/eqcheck
+EQUIV_DIR = $(realpath $(BUILD))/$(patsubst $(BUILD)/%,%,$(FLOW))/eqcheck
 EQUIV_INPUTS = tools/eqcheck.yaml tools/tools.mk
 EQUIV_LIBS = $(shell echo 'source flow/kit.tcl; puts [concat [kit_liberty SS $$flavors] $$macro_libs]' | tclsh)
 
@@ -47,8 +47,8 @@ define equiv_recipe
 	{ cat tools/eqcheck.yaml; \
 	  printf "liberty_files: [%s]\n" "$$(cd $(EQUIV_DIR) && ls in/*.lib* | paste -sd, | sed 's/,/, /g')"; } \
 	  > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(realpath $(BUILD))/flow/eqcheck.log 2>&1 \
-	  || { tail -30 $(realpath $(BUILD))/flow/eqcheck.log; exit 1; }
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > $(EQUIV_DIR)/../eqcheck.log 2>&1 \
+	  || { tail -30 $(EQUIV_DIR)/../eqcheck.log; exit 1; }
 	tail -3 $(FLOW)/eqcheck.log
 endef
 
@@ -66,7 +66,7 @@ unit-cells:
 	  echo "set_keep_hierarchy -all -across"; \
 	  echo "rename write_netlist write_flat_netlist"; \
 	  echo "proc write_netlist {args} { write_flat_netlist -paths {*}\$$args }"; \
-	  echo "set argv [list $(LANES_DIR)/out constraints/func.sdc $(addprefix $(LANES_DIR)/rtl/,$(RTL_FILES))]"; \
+	  echo "set argv [list $(LANES_DIR)/out $(SDC_DIR)/func.sdc $(addprefix $(LANES_DIR)/rtl/,$(RTL_FILES))]"; \
 	  echo "source tools/synth.tcl"; } > $(LANES_DIR)/synth.tcl
 	$(SYNTH) -e "source $(LANES_DIR)/synth.tcl" > $(LANES_DIR)/synth.log 2>&1 || { tail -20 $(LANES_DIR)/synth.log; exit 1; }
 	$(PYTHON) scripts/unit_cells.py --split u_solver --split u_solver.u_core $(LANES_DIR)/out/walvis_dpd.v | tee $(LANES_DIR)/units.txt

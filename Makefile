@@ -47,6 +47,11 @@ lint:
 unit:
 	@set -e; for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script; done
 
+# CONSTRAINTS
+# The 1.1 GHz grade names its own folder, whose shift mode sources the release's file, so both count.
+SDC_DIR ?= constraints
+SHIFT_SDCS = $(sort $(SDC_DIR)/shift.sdc constraints/shift.sdc)
+
 include tools/tools.mk
 include tools/checks.mk
 -include Makefile.flow
@@ -54,6 +59,7 @@ include tools/checks.mk
 -include Makefile.handoff
 -include Makefile.formal
 -include Makefile.eco
+-include Makefile.fast
 
 # CI
 

@@ -298,7 +298,8 @@ puts "tree: [llength [lsort -unique $tree_cells]] cells kept as built"
 # The clock gates' enables come from the sequencer across the lanes and need buffers of their own.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+vt_stage $stage
+vt_hold_repair -hold_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,6 +14,7 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+vt_stage $stage
 
 # SLICE SLOTS
 # Every scripted register must stand within 1 um of the slot that the slice gave it.

@@ -13,6 +13,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+# THRESHOLD VOLTAGES ON EXTRACTED WIRES
+# A cell's flavors share one layout, so a change of flavor needs no new wires.
+vt_stage $stage
+
 # HOLD ON EXTRACTED WIRES
 # Sign-off's own extraction read the scan inputs' hold up to 6 ps worse than the router's (run r05),
 # so the ends are mended to a margin of 10 ps in both modes.
@@ -32,7 +36,7 @@ if {[worst_slack min] >= $margin} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin
+  vt_hold_repair -hold_margin $margin
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -33,7 +33,7 @@ read_spef $views_dir/walvis_dpd_TT.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -digits 3 $copies/written.sdc
 

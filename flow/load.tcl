@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/vt.tcl
 set flow_dir $env(FLOW_DIR)
 set_thread_count 4
 

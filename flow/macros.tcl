@@ -81,8 +81,22 @@ foreach band $bands {
 }
 
 # PLACEMENT
+# A footprint record gives every macro's place and orientation, and the bands with them.
 set x $core_x0
 set macros {}
+if {[info exists env(FLOW_FOOTPRINT)]} {
+  source $env(FLOW_FOOTPRINT)
+  foreach entry $footprint(macros) {
+    lassign $entry name master_name orientation macro_x macro_y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} { stop "no $master_name instance $name" }
+    $inst setOrient $orientation
+    $inst setLocation $macro_x $macro_y
+    $inst setPlacementStatus FIRM
+    lappend macros $inst
+  }
+  set zones {}
+}
 foreach zone $zones {
   if {[lindex $zone 0] eq "band"} {
     set band [lindex $zone 1]
@@ -177,6 +191,10 @@ foreach inst $macros {
 file mkdir $flow_dir/$stage
 set settings [open $flow_dir/$stage/bands.tcl w]
 foreach band $bands {
+  if {[info exists footprint]} {
+    puts $settings [list set band($band) $footprint(band,$band)]
+    continue
+  }
   puts $settings [format "set band(%s) {%.3f %.3f %.1f}" $band [expr {double($band_x0($band)) / $dbu}] \
     [expr {double($band_x1($band)) / $dbu}] [expr {$band_area($band) / $dbu / $dbu}]]
 }

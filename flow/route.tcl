@@ -35,7 +35,7 @@ if {[worst_slack max] < 5.0 || [worst_slack min] < 5.0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
+  vt_hold_repair -hold_margin 5
   detailed_placement
   check_placement -verbose
   if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {

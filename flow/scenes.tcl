@@ -33,7 +33,7 @@ proc read_modes {} {
   set_mode shift
   define_scene shift_slow -mode shift -liberty [concat [kit_liberty SS $::flavors] $::macro_libs]
   define_scene shift_fast -mode shift -liberty [concat [kit_liberty FF $::flavors] $::fast_macro_libs]
-  read_sdc constraints/shift.sdc
+  read_sdc $::sdc_dir/shift.sdc
   set_mode func
 }
 
@@ -92,12 +92,12 @@ proc count_routing_faults {report} {
 }
 
 # FILL
-# Each gap takes fill of its neighbours' threshold voltage, so both flavors are offered.
+# Each gap takes fill of its neighbours' threshold voltage, so every flavor is offered.
 proc place_fill {} {
   set fillers {}
   foreach flavor $::flavors {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fillers ${cell}_ASAP7_75t_[string index $flavor 0]
+      lappend fillers ${cell}_ASAP7_75t_[flavor_suffix $flavor]
     }
   }
   filler_placement $fillers

@@ -7,7 +7,11 @@ source $flow_dir/macros/bands.tcl
 read_lef $tech_lef
 foreach file $cell_lefs { read_lef $file }
 foreach file $macro_lefs { read_lef $file }
-read_def $flow_dir/detail_place/walvis_dpd.def
+# The placed layout, or another that FLOORPLAN_LAYOUT names. With FLOORPLAN_SOURCE, the layout is
+# held to that footprint record instead of the 52% outline rule.
+set layout [expr {[info exists env(FLOORPLAN_LAYOUT)] ? $env(FLOORPLAN_LAYOUT) : "$flow_dir/detail_place/walvis_dpd.def"}]
+set grade [info exists env(FLOORPLAN_SOURCE)]
+read_def $layout
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,8 +47,50 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} { set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
 }
 set utilization [expr {($outline(cell_area) + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-judge [expr {abs($utilization - 0.52) <= 0.005}] utilization \
-  [format "%.2f%% at the floorplan (52%% within 0.5)" [expr {100 * $utilization}]]
+if {$grade} {
+  puts [format "INFO  utilization: %.2f%% at the floorplan, in the release's outline" [expr {100 * $utilization}]]
+} else {
+  judge [expr {abs($utilization - 0.52) <= 0.005}] utilization \
+    [format "%.2f%% at the floorplan (52%% within 0.5)" [expr {100 * $utilization}]]
+}
+
+# FOOTPRINT
+# Die, core, every macro's place and orientation, every pin shape and the slice slots, against the
+# record of the release layout and the release's slots.
+if {$grade} {
+  source $env(FLOORPLAN_SOURCE)
+  proc box_of {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+  judge [expr {[box_of $die] eq $footprint(die)}] footprint/die "[box_of $die] (record $footprint(die))"
+  judge [expr {[box_of $core] eq $footprint(core)}] footprint/core "[box_of $core] (record $footprint(core))"
+  foreach entry $footprint(macros) {
+    lassign $entry name master_name orientation x y
+    set inst [$block findInst $name]
+    set found [expr {$inst eq "NULL" ? "missing" : "[$inst getOrient] [$inst getLocation]"}]
+    judge [expr {$found eq "$orientation [list $x $y]"}] footprint/macro/[plain $name] "$found (record $orientation $x $y)"
+  }
+  set moved {}
+  foreach entry $footprint(pins) {
+    lassign $entry name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set shapes {}
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { lappend shapes [list [[$box getTechLayer] getName] {*}[box_of $box]] }
+      }
+    }
+    if {$shapes ne [list [list $layer_name $x0 $y0 $x1 $y1]]} { lappend moved $name }
+  }
+  judge [expr {[llength $moved] == 0}] footprint/pins \
+    "[llength $footprint(pins)] pin shapes, [llength $moved] off the record [lrange $moved 0 4]"
+  set channel [open $flow_dir/slice/slots.tsv]
+  set own [read $channel]
+  close $channel
+  set channel [open $env(FLOORPLAN_SLOTS)]
+  set release [read $channel]
+  close $channel
+  judge [expr {$own eq $release && $own ne ""}] footprint/slots \
+    "[llength [split [string trim $own] \n]] slots, [expr {$own eq $release ? "equal to" : "not equal to"}] $env(FLOORPLAN_SLOTS)"
+}
 
 # MACROS
 set wanted {}
@@ -242,7 +288,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set channel [open $flow_dir/detail_place/walvis_dpd.def]
+set channel [open $layout]
 set text [read $channel]
 close $channel
 set start [string first "\nNETS " $text]

@@ -27,7 +27,7 @@ foreach file [kit_liberty $corner $flavors] { read_liberty $file }
 foreach file $macro_libs { read_liberty $file }
 read_def $def_file
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 # The timer passes no rising edge through a clock gate whose test enable is held at 1, which
 # leaves the gated registers without a latency in shift mode. The enable is freed for this report
 # only: the clock network and its delays are the same either way.

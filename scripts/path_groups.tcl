@@ -56,7 +56,7 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_pins -of_objects [get_cells -hier * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 set sta_gated_clock_checks_enabled 1
 set sta_recovery_removal_checks_enabled 1

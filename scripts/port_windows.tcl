@@ -20,7 +20,7 @@ foreach file [kit_liberty $corner $flavors] { read_liberty $file }
 foreach file $macro_libs { read_liberty $file }
 read_def $def_file
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 # With scan_en held at 1 the timer passes no rising edge through a clock gate, so the gated
 # registers would have no arrival in shift mode. The tree's delays do not depend on it.
 if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }

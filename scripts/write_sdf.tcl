@@ -22,7 +22,7 @@ read_def $def_file
 # With scan_en held at 1 the timer passes no edge through the clock gates, which leaves the gated
 # trees without slew. The enable is freed, as in the clock report, so that every arc is timed.
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_sdc $sdc_dir/shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_spef $spef_file

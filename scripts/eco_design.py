@@ -5,6 +5,9 @@ import json
 parser = argparse.ArgumentParser()
 parser.add_argument('tree', help='patched copy of the frozen tree, relative to the project root')
 parser.add_argument('--out', required=True)
+parser.add_argument('--period', action='append', default=[], metavar='PORT=NS',
+                    help="a clock's period and target in ns, for a grade at another clock")
+parser.add_argument('--plusargs', default='', help='added to every bench run')
 arguments = parser.parse_args()
 
 tree = arguments.tree.rstrip('/')
@@ -28,6 +31,17 @@ if len(cases) != 1:
 bench['data'] = cases
 bench['plusargs'] = [f"{plusargs} +cases={cases[0]}" for plusargs in bench['plusargs']]
 design['model'] = moved(design['model'])
+
+# GRADE CLOCKS
+for setting in arguments.period:
+    port, _, period = setting.partition('=')
+    clocks = [clock for clock in design['clocks'] if clock['port'] == port]
+    if len(clocks) != 1 or not period:
+        raise SystemExit(f"eco_design: {setting} names no clock of the design")
+    clocks[0]['period_ns'] = float(period)
+    clocks[0]['target_ns'] = float(period)
+if arguments.plusargs:
+    bench['plusargs'] = [f"{plusargs} {arguments.plusargs}" for plusargs in bench['plusargs']]
 
 with open(arguments.out, 'w') as channel:
     json.dump(design, channel, indent=2)

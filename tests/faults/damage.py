@@ -116,6 +116,21 @@ def macro_turned():
     print(f"damage: u_solver_mem0.u_macro flipped to FS in {path}")
 
 
+# The grade's layout is held to the release's footprint: one macro moves by two M4 tracks.
+def macro_moved():
+    path = FLOW / "final/walvis_dpd.def"
+    text = path.read_text()
+
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + 160} {match.group(3)}"
+
+    text, count = re.subn(r"(- u_solver_mem0\.u_macro \S+ \+ FIXED \( )(-?\d+) (-?\d+ \) \w+ ;)", shift, text, count=1)
+    if count != 1:
+        fail("u_solver_mem0.u_macro not found")
+    rewrite(path, text)
+    print(f"damage: u_solver_mem0.u_macro moved 0.16 um east in {path}")
+
+
 # CLOCK TREE
 # Cells are swapped in the finished DEF only. Their pins keep their names, so the parasitics still fit.
 def driver_of(text, load):
@@ -255,6 +270,7 @@ FAULTS = {
     "scan_buffer_removed": scan_buffer_removed,
     "coef_valid_held": coef_valid_held,
     "pin_side": pin_side,
+    "macro_moved": macro_moved,
     "macro_turned": macro_turned,
     "clock_slew": clock_slew,
     "sram_lead": sram_lead,

@@ -48,9 +48,19 @@ if {[worst_slack max] < 5.0 || [worst_slack min] < 5.0} {
 close $report
 
 # Detailed routing gains some 20 to 45 ps of setup on this kit, so a miss of up to 20 ps may go on.
-if {[worst_slack max] < -20.0 || [worst_slack min] < 0.0} {
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $flow_dir/$stage/global_route_setup.rpt
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $flow_dir/$stage/global_route_hold.rpt
+# Hold must be met in functional mode. In shift mode the scan inputs share a window of some 15 ps
+# at SS with their functional setup through the crossing bound, and the hold ECO mends them on
+# extracted wires, so a miss of up to 20 ps may go on there.
+if {[worst_slack max] < -20.0 || [worst_scene_slack min {slow fast}] < 0.0 || [worst_slack min] < -20.0} {
+  report_scenes $flow_dir/$stage/global_route_scenes.rpt
+  set channel [open $flow_dir/$stage/global_route_setup.rpt w]
+  close $channel
+  set channel [open $flow_dir/$stage/global_route_hold.rpt w]
+  close $channel
+  foreach scene {slow fast shift_slow shift_fast} {
+    report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded >> $flow_dir/$stage/global_route_setup.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded >> $flow_dir/$stage/global_route_hold.rpt
+  }
   stop [format "timing on the global routes misses by %.1f ps setup, %.1f ps hold" [worst_slack max] [worst_slack min]]
 }
 

@@ -43,6 +43,12 @@ proc worst_slack {side} {
   get_property [lindex $paths 0] slack
 }
 
+proc worst_scene_slack {side scenes} {
+  set paths [find_timing_paths -scenes $scenes -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} { stop "no $side path is timed in $scenes" }
+  get_property [lindex $paths 0] slack
+}
+
 # Worst setup and hold of each scene, with their ends
 proc report_scenes {file} {
   set report [open $file w]

@@ -7,6 +7,9 @@ plan or the specification before the RTL was written, and each names the test
 or run that covers it. Findings R1 to R10 come from the first review and S1 to
 S5 from the second. T1 to T3 come from a review of the hand-off of the first
 signed-off layout (run r06), and were fixed in the flow and the documents.
+E1 to E4 come from the review of the functional ECO of release 1.1, and G1 to
+G5 from the review of the 1.1 GHz grade's plan, which was read against the
+requirements, the release 1.1 margins and the kit's Liberty files.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +190,58 @@ signed-off layout (run r06), and were fixed in the flow and the documents.
      - The integration notes give the lengths and parities of release 1.1,
        and its chain order file is a hand-off view.
      - scan shift checks on the ECO layout; views check of release 1.1
+   * - G1
+     - The locked bench runs fabric_clk at four core periods. With
+       ``+period_ns=0.909`` it runs at 3.636 ns, 9.1% off its 4.0 ns, so the
+       bench check of each clock's period and the power check (no clock
+       faster than its SDC) fail, and the four-state bench has 1 ns and 4 ns
+       written in.
+     - high
+     - The grade's one bench patch (``grade/01_bench.patch``) adds
+       ``+fabric_period_ns`` to the testbench and the four-state bench, with
+       defaults that leave releases 1.0 and 1.1 as they ran. The grade's
+       runs add ``+fabric_period_ns=4.0``.
+     - grade sign-off bench and power checks; four-state check of the grade at
+       0.909 and 4.0 ns; lock check of the release benches
+   * - G2
+     - The floorplan stage sizes the die from the netlist at 52%, and the
+       bands, slice columns and pins follow the bands' area shares. A cell
+       area 0.19% over the release's gives a 400.68 x 100.17 um die, over the
+       39,920.1 um2 goal, and a fresh synthesis moves the area by more.
+     - high
+     - The grade takes die, core, rows, macros, pins and bands from a record
+       of the release 1.1 final DEF (``flow/footprint_1.1.tcl``, written by
+       ``flow/footprint.tcl``). The power grid and the slice slots follow
+       from them with the release's scripts.
+     - sign-off frozen (ports, pins, pin order, outline against the release
+       1.1 DEF) and the die_area goal; floorplan check of the grade (die, core,
+       macros, pins, slots equal to the release's)
+   * - G3
+     - The first starting table used release 1.0 margins. In release 1.1,
+       ``coef_ready`` to the saturation count has +44.2 ps at 1.0 GHz, so
+       -46.8 ps at 1.1 GHz, about 10% of the 509 ps behind the port budget.
+     - medium
+     - The table is rebased on run r12. The coefficient input is treated as a
+       failing group: Vt stage first, and a count updated a cycle later only
+       if a report still shows the need.
+     - trial placement, run r16 (slack by group at 0.909 ns); grade sign-off
+       slack
+   * - G4
+     - The crossing bound (1000 ps) and the ``core_rst_n`` input delay
+       (500 ps) were justified as one and one half period. At 0.909 ns the
+       first reason is false, and a bound of one period makes ``scan_in[8]``
+       to ``u_ahb.start_req`` fail by 75.1 ps; the second becomes 55%.
+     - low
+     - Both stay in ps in the grade's SDC, the bound with its reason from the
+       synchronizers and the held words (at least 1,818 ps on core_clk), the
+       reset delay as the controller's own delay to the pin.
+     - grade sign-off exceptions and slack checks; integration notes, section
+       Release 2.0
+   * - G5
+     - Seen by reading: the fill step built SLVT fill names with an ``_S``
+       suffix, while the kit's SLVT cells end in ``_SL``.
+     - low
+     - Fill names take the flavor's suffix from one table in ``flow/kit.tcl``
+       (L, R, SL).
+     - grade final layout: fill count by flavor in run r17; DRC and LVS of
+       the grade

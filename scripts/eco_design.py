@@ -8,6 +8,7 @@ parser.add_argument('--out', required=True)
 parser.add_argument('--period', action='append', default=[], metavar='PORT=NS',
                     help="a clock's period and target in ns, for a grade at another clock")
 parser.add_argument('--plusargs', default='', help='added to every bench run')
+parser.add_argument('--sdc', help="the grade's functional SDC, for the flow's entry")
 arguments = parser.parse_args()
 
 tree = arguments.tree.rstrip('/')
@@ -40,6 +41,8 @@ for setting in arguments.period:
         raise SystemExit(f"eco_design: {setting} names no clock of the design")
     clocks[0]['period_ns'] = float(period)
     clocks[0]['target_ns'] = float(period)
+if arguments.sdc:
+    design['flow']['sdc'] = [arguments.sdc]
 if arguments.plusargs:
     bench['plusargs'] = [f"{plusargs} {arguments.plusargs}" for plusargs in bench['plusargs']]
 

@@ -578,3 +578,70 @@ core               395.28 x 95.58 um
 core origin        (2.16, 2.16) um
 die_area_um2       39,920.04
 =================  ==================
+
+1.1 GHz grade
+-------------
+
+Release 2.0 is a second grade of the release 1.1 function for a radio unit
+that runs the engine at 1.1 GHz. It is a new layout of the same RTL (the
+frozen tree with the ECO's patch, saturation count included) that drops into
+the slot of release 1.1. Ports, registers, results and cycle counts are
+those of release 1.1, and every target above stands except the ones below.
+
+===========================  ==========================  ==========================
+target                       release 1.1                 1.1 GHz grade
+===========================  ==========================  ==========================
+core_clk at SS, 5% OCV       1.0 GHz (1.000 ns)          1.1 GHz (0.909 ns)
+setup uncertainty, core      30 ps                       30 ps
+port-register skew           50 ps                       45 ps (5% of the period)
+cell flavors                 LVT, RVT                    LVT, RVT, SLVT (at most 35%)
+footprint                    52% outline at RTL freeze   release 1.1, as laid out
+===========================  ==========================  ==========================
+
+The fabric clock (250 MHz), scan shift (100 MHz, 16 chains), hold
+uncertainty, port budgets in ns, IR drop, routing layers and cycle goals are
+unchanged. The port budgets keep their values in ns because they are the
+neighbours' own delays.
+
+Margins at 0.909 ns
+~~~~~~~~~~~~~~~~~~~
+
+With 30 ps of setup uncertainty, a core_clk register-to-register path has
+879 ps, against 970 ps in release 1.1, so every path that used more than 90%
+of the release's period needs about 6.5% more speed. A reference or
+coefficient input keeps 909 - 400 - 30 = 479 ps for its path inside the
+block, a feedback input 429 ps, and a coefficient output 479 ps less the
+clock-to-output. ``core_rst_n`` keeps 379 ps to its retiming flop. The
+crossing bound stays at 1000 ps: the words that cross are loaded no sooner
+than two receiving edges after the first synchronizer flop samples their
+request or acknowledge, which is 1,818 ps on core_clk and 8 ns on
+fabric_clk. Gram keeps its 4 cycles of margin (10,371 of 10,375) and the
+iteration 2,728 cycles (33,272 of 36,000), since the cycle counts do not
+change.
+
+Cell flavors
+~~~~~~~~~~~~
+
+At SS an SLVT cell is 15 to 20% faster than its LVT twin with the same
+layout, and leaks 6 to 10 times as much. The grade therefore closes by
+implementation first. Synthesis and repair may use SLVT, and a scripted Vt
+stage after placement, after the clock tree and after routing moves the
+cells of failing and near-failing paths to SLVT, worst path first, and moves
+SLVT cells whose paths keep 60 ps of room back to LVT. It stops at 30% of
+cells, which leaves 5 points of the 35% limit to the hold and ECO stages.
+Clock tree cells, clock gates, lockup latches and hold buffers stay LVT or
+RVT, and fill takes the flavor of its neighbours. An RTL change is made
+only where a report shows the need, as a patch on the release 1.1 tree that
+keeps both fixed latencies and adds no cycle where the cycle goals cannot
+take it. The trial placement (run r16) showed no such need.
+
+Footprint
+~~~~~~~~~
+
+The grade takes die, core, rows, macro places and orientations, pin shapes
+and the bands from the release 1.1 final DEF, through a record that
+``flow/footprint.tcl`` writes and the project commits
+(``flow/footprint_1.1.tcl``). The power grid and the slice slots follow from
+them with the release's scripts and come out the same. The outline was set
+by the 52% rule at RTL freeze, and the grade's own utilization at the
+floorplan is 51.79% (run r16).

@@ -124,10 +124,18 @@ proc vt_lower {room report} {
   return $moved
 }
 
+# Leakage of the standard cells at the stage's first corner, SS, in mW
+proc vt_leakage {} {
+  package require json
+  with_output_to_variable text { report_power -format json -digits 4 }
+  set power [json::json2dict $text]
+  expr {1000.0 * ([dict get $power Total leakage] - [dict get $power Macro leakage])}
+}
+
 proc vt_summary {report label} {
   lassign [vt_count] cells fast
-  set line [format "%s: SLVT %d of %d cells (%.2f%%), setup worst %.1f ps, total negative %.1f ps" \
-    $label $fast $cells [expr {100.0 * $fast / $cells}] [vt_worst] [vt_tns]]
+  set line [format "%s: SLVT %d of %d cells (%.2f%%), setup worst %.1f ps, total negative %.1f ps, cell leakage %.3f mW at SS" \
+    $label $fast $cells [expr {100.0 * $fast / $cells}] [vt_worst] [vt_tns] [vt_leakage]]
   puts $report $line
   puts "vt: $line"
 }

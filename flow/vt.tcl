@@ -126,10 +126,13 @@ proc vt_lower {room report} {
 
 # Leakage of the standard cells at the stage's first corner, SS, in mW
 proc vt_leakage {} {
-  package require json
-  with_output_to_variable text { report_power -format json -digits 4 }
-  set power [json::json2dict $text]
-  expr {1000.0 * ([dict get $power Total leakage] - [dict get $power Macro leakage])}
+  with_output_to_variable text { report_power -digits 4 }
+  foreach group {Macro Total} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+\\S+" $text -> leakage($group)]} {
+      stop "no $group leakage in the power report"
+    }
+  }
+  expr {1000.0 * ($leakage(Total) - $leakage(Macro))}
 }
 
 proc vt_summary {report label} {

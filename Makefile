@@ -4,7 +4,7 @@ CONFIG := signoff/walvis_dpd.toml
 PYTHON ?= python3
 
 .PHONY: all help vectors check-vectors check-model unit lint ci-function ci-eco1 ci-layout ci signoff \
-  signoff-release-1.0 clean
+  signoff-release-1.0 release-1.0-checks clean
 
 all: place
 
@@ -14,9 +14,12 @@ help:
 	@echo "unit           unit testbenches"
 	@echo "lint           lint the RTL"
 	@echo "ci             what CI runs on every landing"
-	@echo "signoff        full rebuild to GDS and the whole sign-off, release 1.0 and the ECO"
+	@echo "signoff        full rebuild to GDS and the whole sign-off of releases 1.0, 1.1 and 2.0"
 	@echo "eco1           the ECO of release 1.1 on the routed release database"
 	@echo "eco1-signoff   own checks, views and the sign-off of the ECO layout"
+	@echo "fast           the 1.1 GHz grade (release 2.0) to GDS; fast-place stops after placement"
+	@echo "fast-signoff   own checks, views and the sign-off of the 1.1 GHz grade"
+	@echo "fast-footprint the footprint record of release 1.1, written again and compared"
 	@echo "handoff        abstract, timing views and copies for chip integration"
 	@echo "margins        worst setup and hold by path group on the final layout"
 	@echo "picture        placement picture of the final layout"
@@ -72,15 +75,31 @@ ci-layout: synth place equivalence early check-floorplan
 ci-eco1: eco1-model
 	signoff run $(ECO1_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/eco1_function
 
-ci: check-model check-vectors unit fourstate-rtl ci-function ci-eco1 ci-layout
+ci: check-model check-vectors unit fourstate-rtl ci-function ci-eco1 ci-layout ci-fast
 
 # SIGNOFF
 # The whole run rebuilds release 1.0 to GDS, runs the project's own checks and the command on it,
-# then does the same for the ECO of release 1.1 (Makefile.eco). SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
-signoff: signoff-release-1.0 eco1-signoff
+# then does the same for the ECO of release 1.1 (Makefile.eco) and the 1.1 GHz grade
+# (Makefile.fast). SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The layouts, views and own checks come first, one after the other; the three sign-off runs then
+# go side by side, four threads each, and the target fails if any of them fails.
+SIGNOFF_CONFIGS := $(CONFIG) $(ECO1_CONFIG) $(FAST_CONFIG)
 
-signoff-release-1.0: finish clock-report check-slots checks check-floorplan handoff margins picture
+signoff: release-1.0-checks eco1-checks eco1-model eco1-handoff eco1-margins eco1-picture \
+  fast-footprint fast-checks fast-handoff fast-margins fast-picture
+	@mkdir -p $(BUILD)/signoff
+	@pids=""; for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 & \
+	  pids="$$pids $$!"; sleep 5; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(BUILD)/signoff/$$(basename $$config .toml).log; done; \
+	exit $$failed
+
+release-1.0-checks: finish clock-report check-slots checks check-floorplan handoff margins picture
+
+signoff-release-1.0: release-1.0-checks
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/walvis_dpd
 
 clean:

@@ -124,21 +124,10 @@ proc vt_lower {room report} {
   return $moved
 }
 
-# Leakage of the standard cells at the stage's first corner, SS, in mW
-proc vt_leakage {} {
-  with_output_to_variable text { report_power -digits 4 }
-  foreach group {Macro Total} {
-    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+\\S+" $text -> leakage($group)]} {
-      stop "no $group leakage in the power report"
-    }
-  }
-  expr {1000.0 * ($leakage(Total) - $leakage(Macro))}
-}
-
 proc vt_summary {report label} {
   lassign [vt_count] cells fast
-  set line [format "%s: SLVT %d of %d cells (%.2f%%), setup worst %.1f ps, total negative %.1f ps, cell leakage %.3f mW at SS" \
-    $label $fast $cells [expr {100.0 * $fast / $cells}] [vt_worst] [vt_tns] [vt_leakage]]
+  set line [format "%s: SLVT %d of %d cells (%.2f%%), setup worst %.1f ps, total negative %.1f ps" \
+    $label $fast $cells [expr {100.0 * $fast / $cells}] [vt_worst] [vt_tns]]
   puts $report $line
   puts "vt: $line"
 }

@@ -43,6 +43,32 @@ that matches nothing, on a macro that lies outside the core or crowds
 another's halo, and on a supply pin off the grid or a grid that falls apart.
 Each of these was seen to stop the flow on a broken copy of its input.
 
+Grade settings
+--------------
+
+The 1.1 GHz grade (release 2.0) runs the same stage scripts in
+``build/fast/flow`` with settings that make passes in the environment
+(``Makefile.fast``). The releases leave them unset and rebuild to the same
+DEF and netlist as before (run r17).
+
+====================  ===========================================  ===========================
+setting               grade                                        release default
+====================  ===========================================  ===========================
+``FLOW_SDC_DIR``      ``constraints/fast``                         ``constraints``
+``FLOW_FLAVORS``      LVT RVT SLVT, with the SLVT cell LEF         LVT RVT
+``FLOW_FOOTPRINT``    ``flow/footprint_1.1.tcl``                   none: outline from the area
+``FLOW_VT_CAP``       0.30, the Vt stage in three stages           none: no Vt stage
+====================  ===========================================  ===========================
+
+With a footprint record, the floorplan stage takes die and core from it and
+builds the rows as the release did, the macro stage places every macro as
+recorded and writes the recorded bands, and the pin stage puts every pin
+shape back where it was, so ``place_pins`` does not run. The grid, the taps,
+the hold buffer room and the slice slots then follow from the same scripts.
+The Vt stage (``flow/vt.tcl``) runs at the end of detailed placement, after
+setup repair behind the clock tree, and at the start of the hold ECO on
+extracted wires. Hold repair runs with SLVT barred in every stage.
+
 Outline
 -------
 

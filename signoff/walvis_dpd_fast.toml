@@ -152,3 +152,10 @@ build = "python3 tests/faults/damage.py slot_moved --flow build/fast/flow"
 command = "FLOW_DIR=build/fast/flow FLOW_FLAVORS='LVT RVT SLVT' openroad -no_init -exit scripts/check_slots.tcl"
 says = "scripted registers more than 1.0 um from their slots"
 needs = ["build/fast/flow/final/walvis_dpd.def", "build/fast/flow/slice/slots.tsv"]
+
+[[fault]]
+name = "grade_bench_ratio_result"
+build = "sed -i 's/assign source\\[48\\] = result;/assign source[48] = ~result;/' build/fast/tree/rtl/dpd_cdc.sv"
+command = "make -o build/fast/design.json -o build/fast/tree.sha256 fast-bench-ratio"
+says = "FAIL workload_1: BENCH FAIL"
+needs = ["build/fast/design.json", "build/fast/tree.sha256", "build/fast/tree/rtl/*", "build/fast/tree/tb/*.sv", "build/fast/tree/tb/models/*", "build/fast/tree/tb/cells/*", "build/fast/tree/tests/cases/top/*"]

@@ -585,6 +585,51 @@ the M9 pins adds to the block's. The block takes 34% of the budget on VDD and
 30% on VSS, which leaves the SoC's grid 13.8 mV (1.97%) on VDD and 14.6 mV
 (2.09%) on VSS at each engine.
 
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+Release 2.0 runs ``core_clk`` at 1.1 GHz in the slot of release 1.1. ``make
+handoff`` writes its views into ``build/handoff_2.0/`` with the file names
+above. The abstract, the pins and their order, the outline and the supply
+pins are those of release 1.1: the sign-off's ``[frozen]`` check holds ports,
+pins, pin order and outline against the release 1.1 final DEF, and the
+floorplan check finds every macro and pin shape where the release has it. A
+release 1.1 instance can therefore be replaced by the grade without a change
+to the SoC's floorplan or grid. What differs for the SoC:
+
+- The Liberty views, netlist, SPEF and GDS are the grade's own. Its arcs are
+  faster, and its views SDC clocks ``core_clk`` at 0.909 ns.
+- Functional-mode constraints: ``core_clk`` at 0.909 ns with 30 ps setup
+  uncertainty, and port-register skew within 45 ps (5% of the period). The
+  port budgets keep their values in ns.
+- The scan chain order is the grade's own stitching (16 chains of 874 and
+  875 flops), so the test program takes the order and the ``scan_out``
+  parities from the grade's ``walvis_dpd_chains.tsv``.
+
+Two values of the functional SDC are given in ps rather than as shares of the
+period:
+
+===============================  ======  ====================================================
+value                            ps      reason
+===============================  ======  ====================================================
+crossing bound, both directions  1000    a crossing word is loaded no sooner than two
+                                         receiving edges after the first synchronizer flop
+                                         samples its request or acknowledge: 1,818 ps on
+                                         core_clk, 8 ns on fabric_clk
+``core_rst_n`` input delay       500     the reset controller's flop and wire to the west
+                                         edge, as in release 1.0; the retiming flop keeps
+                                         379 ps
+===============================  ======  ====================================================
+
+The minimum reset lengths stay 16 core and 4 fabric cycles (14.5 ns of
+``core_rst_n`` at 1.1 GHz), and the fabric-side figures of the Resets section
+hold unchanged.
+
+The clock tree of the grade, from the sign-off's report of run r18 at SS, TT
+and FF, has a mean arrival of 393.8, 297.2 and 242.6 ps on ``core_clk`` and
+402.2, 296.8 and 235.5 ps on ``fabric_clk``. Every port register lies within
+8.3 ps of its clock's mean at every corner, against the 45 ps limit.
+
 Slice placement in a re-implementation
 --------------------------------------
 

@@ -1,6 +1,49 @@
 Walvis-DPD releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.1 GHz grade of the release 1.1 function: the same RTL,
+ports, registers and results, laid out anew at ``core_clk`` 0.909 ns at SS
+(0.63 V, 100 C) with 5% OCV, in the footprint of release 1.1 (Walvis-DPD
+specification, section 1.1 GHz grade). No RTL change was needed: the trial
+placement met every path group with the Vt stage (run r16), and no patch but
+the bench's fabric period plusarg is applied to the release 1.1 tree.
+Releases 1.0 and 1.1 stay buildable, and after the flow's changes both
+rebuilt to the same final DEF and netlist as in run r15 (run r17).
+
+``make handoff`` writes the grade's views into ``build/handoff_2.0`` beside
+those of releases 1.0 (``build/handoff``) and 1.1 (``build/handoff_1.1``),
+with the same file names, their check (19 passed) and the read-back table.
+For the SoC, release 2.0 changes the Liberty views, netlist, SPEF, GDS and
+scan chain order; the abstract, pins, outline and supply pins are those of
+release 1.1 (integration notes, section Release 2.0).
+
+What was run on the grade's layout (run r18):
+
+- the whole sign-off, ``signoff run signoff/walvis_dpd_fast.toml --record``:
+  every layout, timing, logic and deck check passed, the setup slack is
+  +9.1 ps and the hold slack +12.6 ps over both modes and all corners, and
+  the ``[frozen]`` check of ports, pins, pin order and outline against the
+  release 1.1 DEF passed;
+- the own checks: clock report in six sessions, slot check, four-state check
+  on the RTL and the netlist at 0.909 and 4.0 ns, scan shift on the placed
+  and the final netlist with SS and FF delays, the floorplan check against
+  the footprint record, the SLVT share (1.4%), the views check and
+  read-back, and the locked bench at the grade's core period with the
+  bench's own 4:1 clock ratio (12 of 12 runs pass).
+
+What is open, and why (``signoff/pending``): the locked bench fails 8 of its
+12 runs at the grade's clocks, on one check of its own that holds the
+ITER_CYCLES offset constant, which is true only at a whole ratio of the
+clocks. The sign-off's bench, gate-level simulation, coverage and mutants
+checks need every run to pass, so they stay open for the grade; the same RTL
+passed them in release 1.1 (run r12). A probe found that the bench's
+start_handshake run also fails at fabric ratios of five and six, on release
+1.1's RTL too, which has not been analysed. Release 2.0 is therefore not
+signed off.
+
 Release 1.1
 -----------
 

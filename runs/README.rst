@@ -24,6 +24,8 @@ r12    ECO sign-off, PASS          adfc469          +15.9  0    +9.0  0         
 r13    ECO release run, PASS       adfc469          +15.9  0    +9.0  0         0    12,109
 r14    both releases, PASS twice   36ea1b0          +15.9  0    +9.0  0         0    12,109
 r15    both, from an empty build   36ea1b0          +15.9  0    +9.0  0         0    12,109
+r16    1.1 GHz trial, placement    a5ae7ad          +16.0  0    n/r   n/r       n/r  11,118 (scan)
+r17    1.1 GHz, routed and ECO     d0cb4b5          +9.1   0    +12.6 0         0    n/r
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,

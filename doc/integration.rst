@@ -630,6 +630,25 @@ and FF, has a mean arrival of 393.8, 297.2 and 242.6 ps on ``core_clk`` and
 402.2, 296.8 and 235.5 ps on ``fabric_clk``. Every port register lies within
 8.3 ps of its clock's mean at every corner, against the 45 ps limit.
 
+Power and current at 1.1 GHz, from the sign-off's power and IR checks on the
+grade's layout (run r18, follow-up run), with the same SRAM powers and the
+workload's activity (fabric_clk at 4.55 ns in that run, since the locked
+bench's workload fails its own cycle check at 4.0 ns). Like the figures of
+release 1.0, they rest on the typical-only fakeram views and are estimates.
+
+=============================  =================================================
+figure                         value
+=============================  =================================================
+power, one engine              68.8 mW at TT, of which 54.6 mW in the SRAM macros
+leakage                        1.20 mW, 0.05 mW of it in the standard cells
+current, one engine            98.3 mA at 0.70 V (197 mA for both engines)
+static IR drop, VDD            7.65 mV (1.09%), at ``u_buffer_a``
+static IR drop, VSS            6.77 mV (0.97%), at ``u_buffer_b``
+=============================  =================================================
+
+The block takes 36% of the 3% budget on VDD, which leaves the SoC's grid
+13.4 mV (1.91%) at each engine.
+
 Slice placement in a re-implementation
 --------------------------------------
 

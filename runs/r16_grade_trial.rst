@@ -1,8 +1,8 @@
 r16: trial of the 1.1 GHz grade, placed on the release 1.1 footprint
 ===================================================================
 
-``make fast-place`` on a5ae7ad synthesized the release 1.1 tree (the frozen
-RTL with the ECO's patch) at 0.909 ns with LVT, RVT and SLVT cells, and ran
+``make fast-place``, with the files that a5ae7ad commits, synthesized the
+release 1.1 tree (the frozen RTL with the ECO's patch) at 0.909 ns with LVT, RVT and SLVT cells, and ran
 the release's stages through detailed placement with the grade's settings:
 its SDC in ``constraints/fast``, the footprint record of the release 1.1
 final DEF and the Vt stage. Slacks are at SS with scan flops, clock gates,

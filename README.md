@@ -9,12 +9,34 @@ streams 24 new 18-bit I/Q coefficients to the actuator. It keeps one
 coefficient set for each of the four transmit chains that it adapts in turn.
 The block is one flat ASAP7 macro, `walvis_dpd`, with nine SRAM macros,
 clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
-250 MHz.
+250 MHz. Release 2.0 is a 1.1 GHz grade of the same function in the same
+footprint.
 
 ![Placement: cells by unit, SRAMs, slice columns, zones and pin groups](runs/placement.png)
 
 The placement picture is drawn by `make picture` from the final layout of run
-r08, west to east as the data flows. The routed layout is in `runs/layout.png`.
+r08, west to east as the data flows. The routed layout is in `runs/layout.png`,
+and the pictures of the 1.1 GHz grade (run r17) are `runs/placement_2.0.png`
+and `runs/layout_2.0.png`.
+
+## Release 2.0, 1.1 GHz grade: not signed off
+
+Release 2.0 lays out the release 1.1 function anew at `core_clk` 1.1 GHz
+(0.909 ns at SS, 5% OCV) in the footprint of release 1.1, with SLVT cells
+allowed and a scripted Vt stage (specification, section 1.1 GHz grade;
+release notes in `doc/release.rst`). No RTL change was needed. `make fast`
+builds it with the release's stage scripts and the grade's settings, and
+`make handoff` writes its views into `build/handoff_2.0`.
+
+Its sign-off (run r18, `runs/r18_grade_signoff.rst`) passed every layout,
+timing, logic and deck check, the `[frozen]` check against the release 1.1
+DEF among them, and its follow-up run passed power and IR drop. It is **not
+signed off**: the locked testbench fails 8 of its 12 runs at 0.909 and
+4.0 ns on one check of its own, which holds the ITER_CYCLES offset constant
+and is true only at a whole ratio of the clocks, so the bench, gate-level
+simulation, coverage, mutants and the cycle goals stay open in
+`signoff/pending`. The same bench passes all 12 runs at the grade's core
+period with its own 4:1 ratio (`make fast-bench-ratio`).
 
 ## Release 1.1
 
@@ -53,33 +75,37 @@ core 395.28 x 95.58 um. Open: two mutant survivors (28 and 105), listed in
 ## Targets and results
 
 Release 1.0 figures come from run r08 on commit 0d6ee64, release 1.1 figures
-from run r12 on commit adfc469.
+from run r12 on commit adfc469, and release 2.0 figures from run r18 on
+commit 7e10e1e (power and IR from its follow-up run on 397bf47's
+configuration, the bench ratio check from run r18's own checks). The limits
+are release 1.0's; the grade's core_clk is 0.909 ns and its port-register skew
+limit 45 ps.
 
-| target | limit | release 1.0 (r08, 0d6ee64) | release 1.1 (r12, adfc469) |
-|---|---|---|---|
-| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | bit-exact, RESULT with CLAMPED and ID checked in all 12 runs |
-| iteration_cycles (workload) | 36,000 | 33,272 | 33,272 |
-| gram_cycles (workload) | 10,375 | 10,371 | 10,371 |
-| RTL lines and branches covered | 90% | 99.4%, 98.8% | 99.5%, 98.9% |
-| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | 28 of 30 (93.3%), 16 of 20 (80%) |
-| die area (locked goal) | 39,920.1 um2 | 39,920.04 um2 (399.60 x 99.90 um, 52.09% at the floorplan) | 39,920.04 um2, outline frozen |
-| ECO cells added (goal) | 500 | n/a | 145 (113 logic, 12 flops, 20 repair buffers), 26 removed |
-| released cells moved (goal) | 0 | n/a | 0; ports, pins, pin order, outline, placement and clock tree kept (`[frozen]`) |
-| nets rerouted (recorded) | none | n/a | 426 |
-| setup slack, every mode and corner | 0 | +14.5 ps (`scan_in[8]`, SS, functional) | +15.9 ps (same path) |
-| setup slack, core_clk register to register | 0 | +37.2 ps (transform, SS) | +37.2 ps (transform, SS) |
-| hold slack, every mode and corner | 0 | +8.3 ps (FF, shift) | +9.0 ps (TT, shift) |
-| clock-pin slew at TT | 60 ps | 31.6 ps at the clock pins (sign-off), 37.6 ps on every tree pin (own report) | 33.2 ps (sign-off), 38.7 ps (own report) |
-| port-register skew | 50 ps | 8.0 ps (SS) | 7.8 ps (SS) |
-| SRAM clock lead at TT | 50 to 100 ps | 60.7 to 80.2 ps | 60.7 to 80.3 ps |
-| static IR drop per rail | 3% | 1.03% (VDD) | 1.03% (VDD) |
-| SLVT share of cells | 35% | 0% | 0% |
-| DRC | no marker beyond a stock block | none beyond the stock cells' | none beyond the stock cells' |
-| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | passed, equivalence against the resynthesized RTL |
-| own checks, planted faults caught | all | 13 of 13 | 4 of 4 of the ECO's own |
-| scan shift on the final netlist, SS and FF delays | pass | 69 passed, 0 failed | 69 passed, 0 failed |
-| timing views against the routed block | 5 ps or 2% | within 1.1 ps at SS, TT and FF | pass at SS, TT and FF |
-| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | 65.4 mW, 52.2 mW of it in the SRAM macros |
+| target | limit | release 1.0 (r08, 0d6ee64) | release 1.1 (r12, adfc469) | release 2.0 (r18, 7e10e1e) |
+|---|---|---|---|---|
+| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | bit-exact, RESULT with CLAMPED and ID checked in all 12 runs | bit-exact in all 12 runs; 8 runs fail the bench's ITER_CYCLES offset check at 4.0 ns (open), 12 of 12 pass at the 4:1 ratio |
+| iteration_cycles (workload) | 36,000 | 33,272 | 33,272 | 33,272 printed; the sign-off takes no figure (open) |
+| gram_cycles (workload) | 10,375 | 10,371 | 10,371 | 10,371 printed; no figure taken (open) |
+| RTL lines and branches covered | 90% | 99.4%, 98.8% | 99.5%, 98.9% | not measured, the bench runs fail (open) |
+| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | 28 of 30 (93.3%), 16 of 20 (80%) | not measured (open) |
+| die area (locked goal) | 39,920.1 um2 | 39,920.04 um2 (399.60 x 99.90 um, 52.09% at the floorplan) | 39,920.04 um2, outline frozen | 39,920.04 um2, release 1.1's footprint (51.79% at the floorplan) |
+| ECO cells added (goal) | 500 | n/a | 145 (113 logic, 12 flops, 20 repair buffers), 26 removed | n/a |
+| released cells moved (goal) | 0 | n/a | 0; ports, pins, pin order, outline, placement and clock tree kept (`[frozen]`) | n/a; ports, pins, pin order and outline of release 1.1 kept (`[frozen]`) |
+| nets rerouted (recorded) | none | n/a | 426 | n/a |
+| setup slack, every mode and corner | 0 | +14.5 ps (`scan_in[8]`, SS, functional) | +15.9 ps (same path) | +9.1 ps (`scan_in[2]`, SS, functional) |
+| setup slack, core_clk register to register | 0 | +37.2 ps (transform, SS) | +37.2 ps (transform, SS) | +45.8 ps (solver, SS) |
+| hold slack, every mode and corner | 0 | +8.3 ps (FF, shift) | +9.0 ps (TT, shift) | +12.6 ps (FF) |
+| clock-pin slew at TT | 60 ps | 31.6 ps at the clock pins (sign-off), 37.6 ps on every tree pin (own report) | 33.2 ps (sign-off), 38.7 ps (own report) | 30.7 ps (sign-off), 41.8 ps (own report) |
+| port-register skew | 50 ps (grade 45 ps) | 8.0 ps (SS) | 7.8 ps (SS) | 8.3 ps (SS) |
+| SRAM clock lead at TT | 50 to 100 ps | 60.7 to 80.2 ps | 60.7 to 80.3 ps | 64.6 to 82.8 ps |
+| static IR drop per rail | 3% | 1.03% (VDD) | 1.03% (VDD) | 1.09% (VDD) |
+| SLVT share of cells | 35% | 0% | 0% | 1.4% (1,102 of 77,677) |
+| DRC | no marker beyond a stock block | none beyond the stock cells' | none beyond the stock cells' | none beyond the stock cells' |
+| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | passed, equivalence against the resynthesized RTL | passed but gate-level simulation (8 runs open) |
+| own checks, planted faults caught | all | 13 of 13 | 4 of 4 of the ECO's own | 3 of 4 in r18, one fault text corrected since |
+| scan shift on the final netlist, SS and FF delays | pass | 69 passed, 0 failed | 69 passed, 0 failed | 69 passed, 0 failed |
+| timing views against the routed block | 5 ps or 2% | within 1.1 ps at SS, TT and FF | pass at SS, TT and FF | pass at SS, TT and FF |
+| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | 65.4 mW, 52.2 mW of it in the SRAM macros | 68.8 mW at 1.1 GHz, 54.6 mW of it in the SRAM macros |
 
 Power, IR drop and every SRAM path rest on the typical-only fakeram views,
 with each macro loaded by its Liberty power plus the specified macro power
@@ -95,11 +121,12 @@ and the lane decision are in the specification, section Size (run r07).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and simulation models of the SRAM macros and the clock gate |
 | `tests/` | unit testbenches (`tests/unit`), own checks, and test inputs (`tests/cases`) |
-| `constraints/` | SDC by mode, and the layout's own SDC |
+| `constraints/` | SDC by mode, and the layout's own SDC; `constraints/fast/` for the 1.1 GHz grade |
 | `flow/` | layout scripts, one a stage |
 | `scripts/` | own checks and small generators |
 | `signoff/` | sign-off configurations of release 1.0 and of the ECO, the locked limits and the open items |
 | `eco/` | the patches of release 1.1 to the frozen RTL, model and testbench |
+| `grade/` | the 1.1 GHz grade's patch to the release 1.1 testbench (fabric period) |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the in-house tools, with their versions |
 

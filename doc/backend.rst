@@ -155,6 +155,24 @@ at -13.5 ps in shift mode at SS, inserted 675 hold buffers (near misses are
 padded to the margin too) and routed 1,329 nets again in 33 s. The routed
 database and the finished views come from ``build/flow/eco``.
 
+1.1 GHz grade
+-------------
+
+The grade runs the same clock tree, routing and hold ECO stages at 0.909 ns
+(Walvis-DPD layout flow, section Grade settings). Its tree came out like the
+release's: 12.9 ps of skew on core_clk at SS, the SRAM leads 64.6 to 82.8 ps
+at TT, and 914 hold buffers after the tree against the release's 930 (run
+r17). Routing showed one difference. The scan inputs whose first flop is on
+the fabric tree have a window of about 15 ps at SS between their functional
+setup, which the crossing bound and the 400 ps input delay from the core
+tree's mean leave at about 100 ps of path, and their shift-mode hold, since
+the fabric tree clocks that flop some 60 ps after the register the inputs are
+referred to. Repair on the global routes did not find the window (shift hold
+-15.3 ps), so the routing stage now goes on past a shift-mode hold miss of up
+to 20 ps, and the hold ECO mends those ends on extracted wires. In the grade
+it inserted 666 hold buffers and routed 1,269 nets again, and sign-off read
++9.1 ps of setup and +25.3 ps of shift hold at SS on those inputs (run r18).
+
 Functional ECO of release 1.1
 -----------------------------
 

@@ -322,6 +322,35 @@ eco_clock_slew                  ECO final DEF, as ``clock_slew``              ``
                                                                                                          corner``
 ==============================  ============================================  =========================  ============================================
 
+The 1.1 GHz grade has its own faults in ``signoff/walvis_dpd_fast.toml``, on
+the grade's folder ``build/fast/flow`` and its tree ``build/fast/tree``:
+
+==========================  ============================================  =========================  ============================================
+fault                       damaged input                                 check                      message
+==========================  ============================================  =========================  ============================================
+grade_macro_moved           grade final DEF, ``u_solver_mem0`` moved      floorplan check against    ``MISS  footprint/macro/u_solver_mem0.u_macro``
+                            0.16 um east                                  the footprint record
+grade_slvt_flood            grade placed netlist, every second cell       SLVT share                 ``50.7% SLVT``
+                            made SLVT
+grade_clock_slew            grade final DEF, as ``clock_slew``            ``clock-report``           ``clock tree pins over 60 ps at the typical
+                                                                                                     corner``
+grade_slot_moved            grade final DEF, as ``slot_moved``            slot check                 ``scripted registers more than 1.0 um from
+                                                                                                     their slots``
+grade_bench_ratio_result    grade tree, RESULT read back inverted         ``make fast-bench-ratio``  ``FAIL workload_1: BENCH FAIL``
+==========================  ============================================  =========================  ============================================
+
+The grade's floorplan check (``scripts/check_floorplan.tcl`` with
+``FLOORPLAN_SOURCE``) reports the utilization instead of judging it, and
+holds die, core, every macro's place and orientation, every pin shape and the
+slice slots to the footprint record and to the release's slots.
+``make fast-bench-ratio`` runs the locked bench of the grade's tree at
+0.909 ns with fabric_clk at 3.64 ns, four core periods as the simulator's
+1 ps steps make them (0.910 ns), where the bench's ITER_CYCLES offset check
+holds, and fails unless every one of the 12 runs ends in BENCH PASS. It stands
+in for the sign-off's bench runs at 4.0 ns that stay open. Run at five and six
+core periods, the same bench fails start_handshake (seed 8) on release 1.1's
+RTL too, which is listed open and not analysed.
+
 The first fault leaves out the RESULT field, which simulation sees. Leaving out
 the read data instead (the ID bits) passes the script, because simulation does
 not reach the ID read. The target also compares its patch with the built one,

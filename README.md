@@ -141,8 +141,12 @@ repository does not contain), Verilator, Python 3 with NumPy, OpenROAD and
 the tools listed in `tools/README.rst`. `make help` lists the other targets,
 among them the unit testbenches (`make unit`), the flow stages (`make synth`,
 `make place`, `make route`, `make eco`, `make finish`), the ECO of release
-1.1 (`make eco1`, `make eco1-signoff`), the hand-off views (`make handoff`)
-and the full rebuild with the whole sign-off of both releases and the
-project's own checks (`make signoff`). CI also runs the ECO configuration's
-lock, design and bench checks on the patched tree, which adds about a minute
-(the whole of `.ci/run` took 13 to 14 minutes in earlier clean clones).
+1.1 (`make eco1`, `make eco1-signoff`), the 1.1 GHz grade (`make fast`,
+`make fast-signoff`, `make fast-bench-ratio`), the hand-off views of all three
+releases (`make handoff`) and the full rebuild with the own checks of the
+three layouts and their three sign-offs side by side (`make signoff`). CI
+also runs the ECO configuration's lock, design and bench checks on the
+patched tree, and the grade's tree, flow through detailed placement, early
+sign-off run, bench (open, for the bench fault) and floorplan check. The
+whole of `.ci/run` took 17.7 minutes in a fresh clone of 47d2b24 with an
+empty HOME, with a sign-off running beside it.

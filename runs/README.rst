@@ -26,6 +26,7 @@ r14    both releases, PASS twice   36ea1b0          +15.9  0    +9.0  0         
 r15    both, from an empty build   36ea1b0          +15.9  0    +9.0  0         0    12,109
 r16    1.1 GHz trial, placement    a5ae7ad          +16.0  0    n/r   n/r       n/r  11,118 (scan)
 r17    1.1 GHz, routed and ECO     d0cb4b5          +9.1   0    +12.6 0         0    n/r
+r18    1.1 GHz sign-off, FAIL      7e10e1e          +9.1   0    +12.6 0         0    12,035
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -46,6 +47,9 @@ Run r14 was ``make signoff SIGNOFF_ARGS=--record`` from a clean worktree of
 checks passing on both layouts; its row gives the ECO's figures, and release
 1.0's equal run r08's (``r14_whole_signoff.rst``). The layouts came from the
 build folder, where make found them up to date.
+
+Runs r16 to r18 are the 1.1 GHz grade (release 2.0), whose slacks are at its
+0.909 ns period. Its row in ``signoff.csv`` comes from run r18.
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

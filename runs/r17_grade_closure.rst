@@ -5,8 +5,26 @@ r17: Vt stage, clock tree and routing of the 1.1 GHz grade
 routing, the hold ECO and finish, with the Vt stage after placement, after
 the tree and, on extracted wires, at the start of the ECO stage. The first
 routing attempt stopped; the second, after the change below, reached GDS on
-d0cb4b5, and a rebuild from the floorplan on a later commit gave the same
-final DEF (sha256 4d13cab0) and netlist (6dede49e).
+d0cb4b5 (final DEF sha256 4d13cab0, netlist 6dede49e). A rebuild from the
+floorplan on faf3c37 gave a detailed placement database identical to the
+first, byte for byte, so make kept the later stages as they were.
+
+Releases 1.0 and 1.1 after the flow's changes
+---------------------------------------------
+
+Both releases were rebuilt twice in this session: first with the scripts of
+551a1c5 (the state of run r15), then after the flow's changes of b1bc1d8 and
+d0cb4b5, each from synthesis to the final layout. Both rebuilds gave the same
+files, whose digests are also those that the documents give for run r06:
+
+========================  ================================================================
+file                      SHA-256
+========================  ================================================================
+release 1.0 final DEF     c398bfc01908225445a3a1b443966fda485b29a726e3d37d008d78b622b13a30
+release 1.0 netlist       3c9de51a1c182a67318b87662f85a9064728fcafe42d269605fc14d4639c6a22
+release 1.1 final DEF     e827260f41fad973785d7064113b759f5bf38778e8db4ed63074e5cd5988f6be
+release 1.1 netlist       f8dfac4e6084a6183326c89a05efe3e02a2b73a804d0865046d525e8cbcd2544
+========================  ================================================================
 
 Vt stage
 --------

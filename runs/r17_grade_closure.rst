@@ -15,7 +15,8 @@ Releases 1.0 and 1.1 after the flow's changes
 Both releases were rebuilt twice in this session: first with the scripts of
 551a1c5 (the state of run r15), then after the flow's changes of b1bc1d8 and
 d0cb4b5, each from synthesis to the final layout. Both rebuilds gave the same
-files, whose digests are also those that the documents give for run r06:
+files. Release 1.0's digests begin as the documents give them for run r06,
+and run r15 found both releases' files equal to those of runs r11 to r14:
 
 ========================  ================================================================
 file                      SHA-256

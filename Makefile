@@ -86,7 +86,7 @@ ci: check-model check-vectors unit fourstate-rtl ci-function ci-eco1 ci-layout c
 SIGNOFF_CONFIGS := $(CONFIG) $(ECO1_CONFIG) $(FAST_CONFIG)
 
 signoff: release-1.0-checks eco1-checks eco1-model eco1-handoff eco1-margins eco1-picture \
-  fast-footprint fast-checks fast-handoff fast-margins fast-picture
+  fast-footprint fast-checks fast-bench-ratio fast-handoff fast-margins fast-picture
 	@mkdir -p $(BUILD)/signoff
 	@pids=""; for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \

@@ -78,22 +78,27 @@ ci-eco1: eco1-model
 ci: check-model check-vectors unit fourstate-rtl ci-function ci-eco1 ci-layout ci-fast
 
 # SIGNOFF
-# The whole run rebuilds release 1.0 to GDS, runs the project's own checks and the command on it,
-# then does the same for the ECO of release 1.1 (Makefile.eco) and the 1.1 GHz grade
-# (Makefile.fast). SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# The layouts, views and own checks come first, one after the other; the three sign-off runs then
-# go side by side, four threads each, and the target fails if any of them fails.
+# The whole run rebuilds release 1.0, the ECO of release 1.1 (Makefile.eco) and the 1.1 GHz grade
+# (Makefile.fast) to GDS, with their views and own checks, and then runs the command on each,
+# two at a time with four threads each; the target fails if any run fails. Three at once ran out
+# of memory (run r19). SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CONFIGS := $(CONFIG) $(ECO1_CONFIG) $(FAST_CONFIG)
+SIGNOFF_SIDE_BY_SIDE ?= 2
 
 signoff: release-1.0-checks eco1-checks eco1-model eco1-handoff eco1-margins eco1-picture \
   fast-footprint fast-checks fast-bench-ratio fast-handoff fast-margins fast-picture
 	@mkdir -p $(BUILD)/signoff
-	@pids=""; for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  signoff run $$config -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 & \
-	  pids="$$pids $$!"; sleep 5; \
+	@failed=0; set -- $(SIGNOFF_CONFIGS); \
+	while [ $$# -gt 0 ]; do \
+	  pids=""; \
+	  for slot in $$(seq $(SIGNOFF_SIDE_BY_SIDE)); do \
+	    [ $$# -gt 0 ] || break; \
+	    name=$$(basename $$1 .toml); \
+	    signoff run $$1 -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 & \
+	    pids="$$pids $$!"; shift; sleep 5; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
 	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(BUILD)/signoff/$$(basename $$config .toml).log; done; \
 	exit $$failed
 

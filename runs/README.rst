@@ -27,6 +27,9 @@ r15    both, from an empty build   36ea1b0          +15.9  0    +9.0  0         
 r16    1.1 GHz trial, placement    a5ae7ad          +16.0  0    n/r   n/r       n/r  11,118 (scan)
 r17    1.1 GHz, routed and ECO     d0cb4b5          +9.1   0    +12.6 0         0    n/r
 r18    1.1 GHz sign-off, FAIL      7e10e1e          +9.1   0    +12.6 0         0    12,035
+r19    whole make signoff          3b1478a          +14.5  0    +8.3  0         0    12,095
+r20    1.1 GHz sign-off, FAIL      3b1478a          +9.1   0    +12.6 0         0    12,035
+r21    1.1 GHz release run, FAIL   3b1478a          +9.1   0    +12.6 0         0    12,035
 =====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -48,8 +51,11 @@ checks passing on both layouts; its row gives the ECO's figures, and release
 1.0's equal run r08's (``r14_whole_signoff.rst``). The layouts came from the
 build folder, where make found them up to date.
 
-Runs r16 to r18 are the 1.1 GHz grade (release 2.0), whose slacks are at its
-0.909 ns period. Its row in ``signoff.csv`` comes from run r18.
+Runs r16 to r18, r20 and r21 are the 1.1 GHz grade (release 2.0), whose
+slacks are at its 0.909 ns period. Its row in ``signoff.csv`` comes from run
+r18. Run r19 was the whole ``make signoff`` of the three; its row gives
+release 1.0's figures, and release 1.1 passed with run r12's. Its grade run
+ran out of memory and was repeated as run r20.
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

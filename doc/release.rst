@@ -20,7 +20,9 @@ For the SoC, release 2.0 changes the Liberty views, netlist, SPEF, GDS and
 scan chain order; the abstract, pins, outline and supply pins are those of
 release 1.1 (integration notes, section Release 2.0).
 
-What was run on the grade's layout (run r18):
+What was run on the grade's layout (runs r18 and r20; r20 is the grade's
+half of the whole ``make signoff`` of run r19 on 3b1478a, repeated alone after
+its first start ran out of memory beside the two release runs):
 
 - the whole sign-off, ``signoff run signoff/walvis_dpd_fast.toml --record``:
   every layout, timing, logic and deck check passed, the setup slack is
@@ -41,7 +43,11 @@ clocks. The sign-off's bench, gate-level simulation, coverage and mutants
 checks need every run to pass, so they stay open for the grade; the same RTL
 passed them in release 1.1 (run r12). A probe found that the bench's
 start_handshake run also fails at fabric ratios of five and six, on release
-1.1's RTL too, which has not been analysed. Release 2.0 is therefore not
+1.1's RTL too, which has not been analysed. ``runs/signoff.csv`` lacks the
+grade's power figure, since run r18 measured none, so the record check fails
+too until a run with ``--record``. The release run
+``signoff run signoff/walvis_dpd_fast.toml --release`` (run r21) failed on
+these items and passed the other 24 checks. Release 2.0 is therefore not
 signed off.
 
 Release 1.1

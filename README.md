@@ -30,8 +30,10 @@ builds it with the release's stage scripts and the grade's settings, and
 
 Its sign-off (run r18, `runs/r18_grade_signoff.rst`) passed every layout,
 timing, logic and deck check, the `[frozen]` check against the release 1.1
-DEF among them, and its follow-up run passed power and IR drop. It is **not
-signed off**: the locked testbench fails 8 of its 12 runs at 0.909 and
+DEF among them, and its follow-up run passed power and IR drop. In the whole
+`make signoff` on 3b1478a (runs r19 and r20) it passed 24 checks, power, IR
+and all five planted faults included, and its release run (r21) failed under
+the release bars. It is **not signed off**: the locked testbench fails 8 of its 12 runs at 0.909 and
 4.0 ns on one check of its own, which holds the ITER_CYCLES offset constant
 and is true only at a whole ratio of the clocks, so the bench, gate-level
 simulation, coverage, mutants and the cycle goals stay open in
@@ -47,6 +49,11 @@ layout of release 1.0: the patches in `eco/` change a copy of the frozen
 RTL, model and testbench, and `make eco1` patches the routed release database
 with 145 cells, removes 26 and moves none. Release 1.0 stays buildable as it
 was released (`make finish`, `make handoff` writes both releases' views).
+
+The whole `make signoff` on 3b1478a (run r19, `runs/r19_whole_signoff.rst`)
+gave SIGNOFF PASS on releases 1.0 and 1.1 again, with the own checks passing
+on all three layouts and both releases rebuilt to the same DEF and netlist
+after the flow's changes for the grade (run r17).
 
 The ECO is **signed off**: `make eco1-signoff SIGNOFF_ARGS=--record` on
 adfc469 gave SIGNOFF PASS with 30 checks (run r12,

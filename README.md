@@ -155,5 +155,6 @@ three layouts and their three sign-offs side by side (`make signoff`). CI
 also runs the ECO configuration's lock, design and bench checks on the
 patched tree, and the grade's tree, flow through detailed placement, early
 sign-off run, bench (open, for the bench fault) and floorplan check. The
-whole of `.ci/run` took 17.7 minutes in a fresh clone of 47d2b24 with an
-empty HOME, with a sign-off running beside it.
+whole of `.ci/run` took 21.4 minutes in a fresh clone of d0b5f5d with an
+empty HOME, with two sign-off runs beside it (17.7 minutes on 47d2b24 beside
+one).

@@ -57,7 +57,9 @@ buffers, and the stage stopped::
 
     slow setup worst 0.7 ps: scan_in[7] -> u_ahb.gain[31]$_SDFFE_PP0P_/SI
     shift_slow hold worst -15.3 ps: scan_in[2] -> u_ahb.mask[7][12]$_SDFF_PP0_/SI
-    [INFO RSZ-9488] 6 endpoints that miss hold take setup slack, which setup repair has to win back.
+
+The repair named six ends whose hold it could mend only with setup slack, and
+took those changes back.
 
 Both ends are the first flop of a chain on the fabric tree. In functional
 mode the scan input's 400 ps counts from the core tree's mean arrival (469 ps

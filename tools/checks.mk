@@ -37,21 +37,26 @@ checks_simulate = simulate() { \
 
 # KIT CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so they
-# are the RVT models under their own suffix, written once under the build folder.
+# are the RVT models under their own suffix, written under the build folder. The list names
+# them from the project's root, so that another checkout on the same build folder reads them,
+# and it is written at every call; a file is replaced only when its content changes.
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS = $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v)) $(KIT_VERILOG)/empty.v
 CELL_MODELS = $(CHECKS)/cells/models.f
 
-$(CELL_MODELS): $(KIT_MODELS)
+$(CELL_MODELS): FORCE
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@test $(words $(KIT_MODELS)) -ge 6 || { echo "no cell models in $(KIT_VERILOG)"; exit 1; }
 	@mkdir -p $(@D)
 	@for model in $(KIT_MODELS); do \
 	  for flavor in L SL; do \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $(@D)/$$(basename $$model .v)_$$flavor.v; \
+	    copy=$(@D)/$$(basename $$model .v)_$$flavor.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $$copy.new; \
+	    if cmp -s $$copy.new $$copy; then rm $$copy.new; else mv $$copy.new $$copy; fi; \
 	  done; \
 	done
-	@printf '%s\n' $(KIT_MODELS) $(foreach model,$(KIT_MODELS),$(foreach flavor,L SL,$(abspath $(@D))/$(basename $(notdir $(model)))_$(flavor).v)) > $@
+	@printf '%s\n' $(KIT_MODELS) $(foreach model,$(KIT_MODELS),$(foreach flavor,L SL,$(@D)/$(basename $(notdir $(model)))_$(flavor).v)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FOUR-STATE RESET
 # Both resets at their minimum length from an all-X start, then a few hundred cycles in

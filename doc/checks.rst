@@ -349,7 +349,24 @@ slice slots to the footprint record and to the release's slots.
 holds, and fails unless every one of the 12 runs ends in BENCH PASS. It stands
 in for the sign-off's bench runs at 4.0 ns that stay open. Run at five and six
 core periods, the same bench fails start_handshake (seed 8) on release 1.1's
-RTL too, which is listed open and not analysed.
+RTL too. That is a second fault of the bench, listed open: for a START that a
+fabric reset cuts, it takes the data phase to end one fabric cycle after the
+address phase, although a write to CONTROL has a wait state, and it rounds its
+first core edge to the nearest, so at five core periods and more it can
+present x[0] on the third core edge after the edge that ends the data phase.
+
+``tests/unit/arm`` (in ``make unit``) measures the design's side at the top
+level of the release 1.1 RTL: for plain STARTs, STARTs whose data phase ends
+on the edge that first samples the fabric reset, and STARTs whose wait state
+ends there, it finds the core edge after the end of the data phase that
+presented the first captured sample on both streams, with a sample on every
+edge. At 0.909 and 4.0 ns, 1.0 and 4.0 ns (two phases each), 1.0 and 5.0,
+1.0 and 6.0, and 0.909 and 4.545 ns, every plain and every late-cut START
+was captured from the third or fourth edge, within the ninth that the bench
+and the interface notes allow, and no START cut in its wait state was taken.
+Run with ``+bound=3`` it fails on the fourth-edge STARTs, and on a copy of
+the RTL whose start request ignores the fabric reset it fails on every START
+cut in its wait state.
 
 The first fault leaves out the RESULT field, which simulation sees. Leaving out
 the read data instead (the ID bits) passes the script, because simulation does

@@ -43,7 +43,11 @@ clocks. The sign-off's bench, gate-level simulation, coverage and mutants
 checks need every run to pass, so they stay open for the grade; the same RTL
 passed them in release 1.1 (run r12). A probe found that the bench's
 start_handshake run also fails at fabric ratios of five and six, on release
-1.1's RTL too, which has not been analysed. ``runs/signoff.csv`` lacks the
+1.1's RTL too: a second fault of the bench, which presents x[0] too early
+after a START cut by a fabric reset. ``tests/unit/arm`` measures the design
+capturing from the third or fourth core edge after the data phase, within the
+ninth allowed, at the grade's clocks and at those ratios (Reset and scan
+checks, section Faults planted in the checks). ``runs/signoff.csv`` lacks the
 grade's power figure, since run r18 measured none, so the record check fails
 too until a run with ``--record``. The release run
 ``signoff run signoff/walvis_dpd_fast.toml --release`` (run r21) failed on

@@ -12,7 +12,7 @@
 //              request must never be raised, so nothing may be captured.
 // Every trial ends with both resets. Plusargs: +core_ps, +fabric_ps, +phase_ps (the fabric
 // clock's first rising edge), +trials (of each kind), +bound (edges, default 9).
-`timescale 1ns / 1ps
+`timescale 1ps / 1ps
 
 module arm_tb;
 
@@ -29,7 +29,7 @@ module arm_tb;
   int bound = 9;
 
   // CLOCKS
-  // Both periods are whole picoseconds, so that the ratio is exact in the simulator.
+  // Both periods are whole picoseconds, the bench's time unit, so that the ratio is exact.
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
 
@@ -42,20 +42,20 @@ module arm_tb;
   end
 
   initial begin
-    #0.001;
+    #1;
     forever begin
-      #((core_ps / 2) * 0.001) core_clk = 1'b1;
-      #((core_ps - core_ps / 2) * 0.001) core_clk = 1'b0;
+      #(core_ps / 2) core_clk = 1'b1;
+      #(core_ps - core_ps / 2) core_clk = 1'b0;
     end
   end
 
   initial begin
-    #0.001;
-    #(phase_ps * 0.001);
+    #1;
+    #(phase_ps);
     forever begin
       fabric_clk = 1'b1;
-      #((fabric_ps / 2) * 0.001) fabric_clk = 1'b0;
-      #((fabric_ps - fabric_ps / 2) * 0.001);
+      #(fabric_ps / 2) fabric_clk = 1'b0;
+      #(fabric_ps - fabric_ps / 2);
     end
   end
 
@@ -66,7 +66,7 @@ module arm_tb;
   int     core_edges = 0;
 
   always @(posedge core_clk) begin
-    core_edge_ps.push_back(longint'($realtime * 1000.0 + 0.5));
+    core_edge_ps.push_back(longint'($time));
     core_edges = core_edges + 1;
   end
 
@@ -166,7 +166,7 @@ module arm_tb;
 
   task automatic fail(string text);
     errors++;
-    $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    $display("BENCH FAIL at %0.3f ns: %s", $time / 1000.0, text);
   endtask
 
   // BUS
@@ -193,7 +193,7 @@ module arm_tb;
       if (hreadyout || cycle > 16) break;
       @(negedge fabric_clk);
     end
-    end_ps = longint'($realtime * 1000.0 + 0.5);
+    end_ps = longint'($time);
     rdata = hrdata;
     if (cycle > 16) fail("data phase longer than 16 fabric cycles");
   endtask
@@ -223,6 +223,7 @@ module arm_tb;
 
   // One trial of the given kind.
   int worst [3];
+  int earliest [3] = '{99, 99, 99};
   int taken [3];
 
   task automatic trial(int kind);
@@ -264,6 +265,7 @@ module arm_tb;
     n = edges_after(end_ps, ref_edge);
     taken[kind]++;
     if (n > worst[kind]) worst[kind] = n;
+    if (n < earliest[kind]) earliest[kind] = n;
     if (fb_edge != ref_edge) begin
       fail($sformatf("y[0] from core edge %0d, x[0] from edge %0d", fb_edge, ref_edge));
     end
@@ -276,7 +278,7 @@ module arm_tb;
   string names [3] = '{"plain", "cut_end", "cut_wait"};
 
   initial begin
-    #0.002;
+    #2;
     $display("core %0d ps, fabric %0d ps, phase %0d ps, %0d trials of each kind, bound %0d edges",
              core_ps, fabric_ps, phase_ps, trials, bound);
     for (int t = 0; t < trials; t++) begin
@@ -285,7 +287,9 @@ module arm_tb;
       end
     end
     for (int kind = 0; kind < 3; kind++) begin
-      $display("%-8s taken %0d of %0d, latest x[0] on core edge %0d", names[kind], taken[kind], trials, worst[kind]);
+      if (taken[kind] == 0) $display("%-8s taken 0 of %0d", names[kind], trials);
+      else $display("%-8s taken %0d of %0d, x[0] on core edges %0d to %0d", names[kind], taken[kind], trials,
+                    earliest[kind], worst[kind]);
     end
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("BENCH PASS");

@@ -362,11 +362,18 @@ ends there, it finds the core edge after the end of the data phase that
 presented the first captured sample on both streams, with a sample on every
 edge. At 0.909 and 4.0 ns, 1.0 and 4.0 ns (two phases each), 1.0 and 5.0,
 1.0 and 6.0, and 0.909 and 4.545 ns, every plain and every late-cut START
-was captured from the third or fourth edge, within the ninth that the bench
+was captured from the fourth edge, within the ninth that the bench
 and the interface notes allow, and no START cut in its wait state was taken.
 Run with ``+bound=3`` it fails on the fourth-edge STARTs, and on a copy of
 the RTL whose start request ignores the fabric reset it fails on every START
 cut in its wait state.
+
+The design's latency is the same at every phase, so the ITER_CYCLES offset
+that the bench finds at 4.0 ns moves only with the bench's own first edge,
+the core edge nearest the end of the data phase. A probe of the workload run
+at 0.909 and 4.0 ns printed an offset of 2 in the three iterations where that
+edge fell 0.17 to 0.46 core periods after the end of the data phase, and 3 in
+the three where it fell 0.13 to 0.48 periods before it.
 
 The first fault leaves out the RESULT field, which simulation sees. Leaving out
 the read data instead (the ID bits) passes the script, because simulation does

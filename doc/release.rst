@@ -45,7 +45,7 @@ passed them in release 1.1 (run r12). A probe found that the bench's
 start_handshake run also fails at fabric ratios of five and six, on release
 1.1's RTL too: a second fault of the bench, which presents x[0] too early
 after a START cut by a fabric reset. ``tests/unit/arm`` measures the design
-capturing from the third or fourth core edge after the data phase, within the
+capturing from the fourth core edge after the data phase, within the
 ninth allowed, at the grade's clocks and at those ratios (Reset and scan
 checks, section Faults planted in the checks). ``runs/signoff.csv`` lacks the
 grade's power figure, since run r18 measured none, so the record check fails

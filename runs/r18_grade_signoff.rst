@@ -46,7 +46,7 @@ below its own count at the ports in every iteration. The difference is the
 start synchronizer's latency, which is constant only while the fabric clock
 is a whole multiple of the core clock. The simulator's 1 ps steps run the
 0.909 ns core clock at 0.910 ns, and against 4.0 ns the phase at each START
-moves, so the latency is 2 or 3 cycles. Every other check of those runs
+moves, so the latency is 2 or 3 cycles [#]_. Every other check of those runs
 passes, the coefficients are bit-exact and the cycle figures are 33,272 and
 10,371. The bench is locked and the grade's patch may add only the fabric
 period, so this is a fault of the bench, and it stays open in
@@ -115,3 +115,8 @@ share, the views check (19 passed) and the read-back at SS, TT and FF.
 
 Not covered: coverage, mutants and gate-level simulation of the grade, for
 the bench fault above; the release run of the configuration is run r19.
+
+.. [#] Corrected by a later probe (run r22): in the simulation the
+   synchronizer's latency is the same at every phase, and the offset moves
+   with the bench's first edge, the core edge nearest the end of the START
+   data phase (Reset and scan checks, section Faults planted in the checks).

@@ -51,12 +51,12 @@ $(CELL_MODELS): FORCE
 	@for model in $(KIT_MODELS); do \
 	  for flavor in L SL; do \
 	    copy=$(@D)/$$(basename $$model .v)_$$flavor.v; \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $$copy.new; \
-	    if cmp -s $$copy.new $$copy; then rm $$copy.new; else mv $$copy.new $$copy; fi; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $$copy.new.$$$$; \
+	    if cmp -s $$copy.new.$$$$ $$copy; then rm $$copy.new.$$$$; else mv $$copy.new.$$$$ $$copy; fi; \
 	  done; \
 	done
-	@printf '%s\n' $(KIT_MODELS) $(foreach model,$(KIT_MODELS),$(foreach flavor,L SL,$(@D)/$(basename $(notdir $(model)))_$(flavor).v)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(KIT_MODELS) $(foreach model,$(KIT_MODELS),$(foreach flavor,L SL,$(@D)/$(basename $(notdir $(model)))_$(flavor).v)) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # FOUR-STATE RESET
 # Both resets at their minimum length from an all-X start, then a few hundred cycles in

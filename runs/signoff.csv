@@ -37,6 +37,7 @@ walvis_dpd_fast,exceptions,6
 walvis_dpd_fast,hold_slack_ns,0.012569
 walvis_dpd_fast,max_delays_ns,1
 walvis_dpd_fast,period_ns,0.909
+walvis_dpd_fast,power_mw,68.807
 walvis_dpd_fast,setup_slack_ns,0.009145
 walvis_dpd_fast,synth_cells,67734
 walvis_dpd_fast,timed_endpoints,57852

@@ -4,40 +4,43 @@ Runs
 One row a run that decided something. Slacks are at SS, core_clk, in ps.
 Records of the runs are beside this file.
 
-=====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
-run    stage reached               commit           WNS    TNS  hold  overflow  DRC  cell area (um2)
-=====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
-r01    RTL testbench and mutants   0dde0af          n/a    n/a  n/a   n/a       n/a  n/a
-r02    detailed placement          0dde0af          +46.2  0    n/r   n/r       n/r  11,233 (synth)
-r03    global route, overflow      92f26e5          +2.6   0    +10   1,677     n/r  n/r
-r03    detailed route, banks N     6241a6b          +36.2  0    +6.9  0         0    n/r
-r04    whole sign-off              6241a6b          +42.3  0    -73   0         497  11,923
-r05    sign-off, DRC and slack     0319d8a          +30.1  0    -3.5  0         0    n/r
-r05    whole sign-off, PASS        59ebce1          +22.9  0    +9.5  0         0    12,088
-r06    whole sign-off, PASS        a58b1ab          +14.5  0    +8.3  0         0    12,095
-r07    synthesis, LANES = 3 trial  27ca887          n/r    n/r  n/r   n/r       n/r  9,259 (synth)
-r08    whole sign-off, PASS        0d6ee64          +14.5  0    +8.3  0         0    12,095
-r09    release run, PASS           c1e4d45          +14.5  0    +8.3  0         0    12,095
-r10    whole sign-off, PASS        b4204b6          +14.5  0    +8.3  0         0    12,095
-r11    release 1.0 PASS; ECO fail  d64f0f2          +14.5  0    +8.3  0         0    12,095
-r12    ECO sign-off, PASS          adfc469          +15.9  0    +9.0  0         0    12,109
-r13    ECO release run, PASS       adfc469          +15.9  0    +9.0  0         0    12,109
-r14    both releases, PASS twice   36ea1b0          +15.9  0    +9.0  0         0    12,109
-r15    both, from an empty build   36ea1b0          +15.9  0    +9.0  0         0    12,109
-r16    1.1 GHz trial, placement    a5ae7ad          +16.0  0    n/r   n/r       n/r  11,118 (scan)
-r17    1.1 GHz, routed and ECO     d0cb4b5          +9.1   0    +12.6 0         0    n/r
-r18    1.1 GHz sign-off, FAIL      7e10e1e          +9.1   0    +12.6 0         0    12,035
-r19    whole make signoff          3b1478a          +14.5  0    +8.3  0         0    12,095
-r20    1.1 GHz sign-off, FAIL      3b1478a          +9.1   0    +12.6 0         0    12,035
-r21    1.1 GHz release run, FAIL   3b1478a          +9.1   0    +12.6 0         0    12,035
-=====  ==========================  ===============  =====  ===  ====  ========  ===  ===============
+=====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
+run    stage reached               commit           WNS    TNS  hold   overflow  DRC  cell area (um2)
+=====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
+r01    RTL testbench and mutants   0dde0af          n/a    n/a  n/a    n/a       n/a  n/a
+r02    detailed placement          0dde0af          +46.2  0    n/r    n/r       n/r  11,233 (synth)
+r03    global route, overflow      92f26e5          +2.6   0    +10    1,677     n/r  n/r
+r03    detailed route, banks N     6241a6b          +36.2  0    +6.9   0         0    n/r
+r04    whole sign-off              6241a6b          +42.3  0    -73    0         497  11,923
+r05    sign-off, DRC and slack     0319d8a          +30.1  0    -3.5   0         0    n/r
+r05    whole sign-off, PASS        59ebce1          +22.9  0    +9.5   0         0    12,088
+r06    whole sign-off, PASS        a58b1ab          +14.5  0    +8.3   0         0    12,095
+r07    synthesis, LANES = 3 trial  27ca887          n/r    n/r  n/r    n/r       n/r  9,259 (synth)
+r08    whole sign-off, PASS        0d6ee64          +14.5  0    +8.3   0         0    12,095
+r09    release run, PASS           c1e4d45          +14.5  0    +8.3   0         0    12,095
+r10    whole sign-off, PASS        b4204b6          +14.5  0    +8.3   0         0    12,095
+r11    release 1.0 PASS; ECO fail  d64f0f2          +14.5  0    +8.3   0         0    12,095
+r12    ECO sign-off, PASS          adfc469          +15.9  0    +9.0   0         0    12,109
+r13    ECO release run, PASS       adfc469          +15.9  0    +9.0   0         0    12,109
+r14    both releases, PASS twice   36ea1b0          +15.9  0    +9.0   0         0    12,109
+r15    both, from an empty build   36ea1b0          +15.9  0    +9.0   0         0    12,109
+r16    1.1 GHz trial, placement    a5ae7ad          +16.0  0    n/r    n/r       n/r  11,118 (scan)
+r17    1.1 GHz, routed and ECO     d0cb4b5          +9.1   0    +12.6  0         0    n/r
+r18    1.1 GHz sign-off, FAIL      7e10e1e          +9.1   0    +12.6  0         0    12,035
+r19    whole make signoff          3b1478a          +14.5  0    +8.3   0         0    12,095
+r20    1.1 GHz sign-off, FAIL      3b1478a          +9.1   0    +12.6  0         0    12,035
+r21    1.1 GHz release run, FAIL   3b1478a          +9.1   0    +12.6  0         0    12,035
+r22    whole make signoff, record  6cbe766          +14.5  0    +8.3   0         0    12,095
+r22b   1.1 GHz sign-off, OPEN      dd8eb11          +9.1   0    +12.6  0         0    12,035
+=====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
 hold is the worst of both modes and every corner, and WNS is the worst setup
 at SS in functional mode. ``signoff.csv`` is written by the sign-off command
-(``make signoff SIGNOFF_ARGS=--record``) and holds the figures of release
-1.0 from run r11, which equal those of runs r06 and r08, and the figures of
-the ECO (``walvis_dpd_eco1``) from run r12.
+(``make signoff SIGNOFF_ARGS=--record``), last in run r22, and holds the
+figures of release 1.0, which equal those of runs r06, r08 and r11, those of
+the ECO (``walvis_dpd_eco1``), which equal run r12's, and those of the grade
+(``walvis_dpd_fast``).
 
 Run r10 was ``make signoff`` from a clean worktree of b4204b6, the commit
 after the release that holds the make recipe fix and the review table. It
@@ -51,11 +54,14 @@ checks passing on both layouts; its row gives the ECO's figures, and release
 1.0's equal run r08's (``r14_whole_signoff.rst``). The layouts came from the
 build folder, where make found them up to date.
 
-Runs r16 to r18, r20 and r21 are the 1.1 GHz grade (release 2.0), whose
-slacks are at its 0.909 ns period. Its row in ``signoff.csv`` comes from run
-r18. Run r19 was the whole ``make signoff`` of the three; its row gives
-release 1.0's figures, and release 1.1 passed with run r12's. Its grade run
-ran out of memory and was repeated as run r20.
+Runs r16 to r18, r20, r21 and r22b are the 1.1 GHz grade (release 2.0),
+whose slacks are at its 0.909 ns period. Its row in ``signoff.csv`` comes
+from run r22, which added the power figure to run r18's. Run r19 was the
+whole ``make signoff`` of the three; its row gives release 1.0's figures, and
+release 1.1 passed with run r12's. Its grade run ran out of memory and was
+repeated as run r20. Run r22 repeated the whole ``make signoff`` with
+``--record`` on 6cbe766 (``r22_whole_signoff.rst``): both releases passed
+with their figures unchanged, and its row gives release 1.0's.
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

@@ -22,7 +22,9 @@ release 1.1 (integration notes, section Release 2.0).
 
 What was run on the grade's layout (runs r18 and r20; r20 is the grade's
 half of the whole ``make signoff`` of run r19 on 3b1478a, repeated alone after
-its first start ran out of memory beside the two release runs):
+its first start ran out of memory beside the two release runs; run r22 is the
+whole ``make signoff SIGNOFF_ARGS=--record`` on 6cbe766, with the same
+results, and r22b the grade's run after it):
 
 - the whole sign-off, ``signoff run signoff/walvis_dpd_fast.toml --record``:
   every layout, timing, logic and deck check passed, the setup slack is
@@ -47,12 +49,13 @@ start_handshake run also fails at fabric ratios of five and six, on release
 after a START cut by a fabric reset. ``tests/unit/arm`` measures the design
 capturing from the fourth core edge after the data phase, within the
 ninth allowed, at the grade's clocks and at those ratios (Reset and scan
-checks, section Faults planted in the checks). ``runs/signoff.csv`` lacks the
-grade's power figure, since run r18 measured none, so the record check fails
-too until a run with ``--record``. The release run
-``signoff run signoff/walvis_dpd_fast.toml --release`` (run r21) failed on
-these items and passed the other 24 checks. Release 2.0 is therefore not
-signed off.
+checks, section Faults planted in the checks). The record of the grade's
+figures, short of the power figure until then, was completed by run r22. The
+release run ``signoff run signoff/walvis_dpd_fast.toml --release`` (run r21)
+failed on the bench items and the record and passed the other 24 checks.
+The grade's last sign-off (run r22b) gave SIGNOFF OPEN, with 26 checks
+passing and only the bench's consequences open. Release 2.0 is therefore not
+signed off: its sign-off needs a change to the locked bench.
 
 Release 1.1
 -----------

@@ -31,14 +31,24 @@ builds it with the release's stage scripts and the grade's settings, and
 Its sign-off (run r18, `runs/r18_grade_signoff.rst`) passed every layout,
 timing, logic and deck check, the `[frozen]` check against the release 1.1
 DEF among them, and its follow-up run passed power and IR drop. In the whole
-`make signoff` on 3b1478a (runs r19 and r20) it passed 24 checks, power, IR
-and all five planted faults included, and its release run (r21) failed under
-the release bars. It is **not signed off**: the locked testbench fails 8 of its 12 runs at 0.909 and
-4.0 ns on one check of its own, which holds the ITER_CYCLES offset constant
-and is true only at a whole ratio of the clocks, so the bench, gate-level
-simulation, coverage, mutants and the cycle goals stay open in
-`signoff/pending`. The same bench passes all 12 runs at the grade's core
-period with its own 4:1 ratio (`make fast-bench-ratio`).
+`make signoff SIGNOFF_ARGS=--record` on 6cbe766 (run r22,
+`runs/r22_whole_signoff.rst`) it passed 25 checks, power, IR and all five
+planted faults included, and its run on dd8eb11 (r22b) gave SIGNOFF OPEN (26
+passed, the rest open only for the bench fault); its release run (r21) failed
+under the release bars. It is **not signed off**: the locked testbench fails 8 of its 12 runs at 0.909 and 4.0 ns on one
+check of its own, which holds the ITER_CYCLES offset constant. The bench
+starts its count on the core edge nearest the end of the START data phase,
+which falls before or after it by phase whenever the clock ratio is not
+whole, while the design starts a fixed number of edges after it
+(`tests/unit/arm`), so no design with a synchronized start passes it at the
+grade's clocks. The bench, gate-level simulation, coverage, mutants and the
+cycle goals therefore stay open in `signoff/pending`, and the grade's
+sign-off needs a change to the locked bench. The same bench passes all 12
+runs at the grade's core period with its own 4:1 ratio (`make
+fast-bench-ratio`). A second fault of the bench, which presents x[0] too
+early after a START cut by a fabric reset when fabric_clk is longer than
+about 4.5 core periods, is listed there too; it does not arise at 4.0 or
+4.4.
 
 ## Release 1.1
 
@@ -50,10 +60,11 @@ RTL, model and testbench, and `make eco1` patches the routed release database
 with 145 cells, removes 26 and moves none. Release 1.0 stays buildable as it
 was released (`make finish`, `make handoff` writes both releases' views).
 
-The whole `make signoff` on 3b1478a (run r19, `runs/r19_whole_signoff.rst`)
-gave SIGNOFF PASS on releases 1.0 and 1.1 again, with the own checks passing
-on all three layouts and both releases rebuilt to the same DEF and netlist
-after the flow's changes for the grade (run r17).
+The whole `make signoff SIGNOFF_ARGS=--record` on 6cbe766 (run r22,
+`runs/r22_whole_signoff.rst`) gave SIGNOFF PASS on releases 1.0 and 1.1
+again, with the lock compared, the own checks passing on all three layouts,
+and both releases at the same DEF and netlist as after the flow's changes
+for the grade (run r17).
 
 The ECO is **signed off**: `make eco1-signoff SIGNOFF_ARGS=--record` on
 adfc469 gave SIGNOFF PASS with 30 checks (run r12,
@@ -109,7 +120,7 @@ limit 45 ps.
 | SLVT share of cells | 35% | 0% | 0% | 1.4% (1,102 of 77,677) |
 | DRC | no marker beyond a stock block | none beyond the stock cells' | none beyond the stock cells' | none beyond the stock cells' |
 | LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | passed, equivalence against the resynthesized RTL | passed but gate-level simulation (8 runs open) |
-| own checks, planted faults caught | all | 13 of 13 | 4 of 4 of the ECO's own | 3 of 4 in r18, one fault text corrected since |
+| own checks, planted faults caught | all | 13 of 13 | 4 of 4 of the ECO's own | 5 of 5 of the grade's own (runs r20 and r22; r18 caught 3 of 4 before a fault text was corrected) |
 | scan shift on the final netlist, SS and FF delays | pass | 69 passed, 0 failed | 69 passed, 0 failed | 69 passed, 0 failed |
 | timing views against the routed block | 5 ps or 2% | within 1.1 ps at SS, TT and FF | pass at SS, TT and FF | pass at SS, TT and FF |
 | power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | 65.4 mW, 52.2 mW of it in the SRAM macros | 68.8 mW at 1.1 GHz, 54.6 mW of it in the SRAM macros |
@@ -155,6 +166,6 @@ three layouts and their three sign-offs side by side (`make signoff`). CI
 also runs the ECO configuration's lock, design and bench checks on the
 patched tree, and the grade's tree, flow through detailed placement, early
 sign-off run, bench (open, for the bench fault) and floorplan check. The
-whole of `.ci/run` took 21.4 minutes in a fresh clone of d0b5f5d with an
-empty HOME, with two sign-off runs beside it (17.7 minutes on 47d2b24 beside
-one).
+whole of `.ci/run` took 20.8 minutes in a fresh clone of 6cbe766 with an
+empty HOME, beside the own checks and two sign-off runs of run r22 (17.7
+minutes on 47d2b24 beside one).

@@ -201,8 +201,11 @@ requirements, the release 1.1 margins and the kit's Liberty files.
        ``+fabric_period_ns`` to the testbench and the four-state bench, with
        defaults that leave releases 1.0 and 1.1 as they ran. The grade's
        runs add ``+fabric_period_ns=4.0``.
-     - grade sign-off bench and power checks; four-state check of the grade at
-       0.909 and 4.0 ns; lock check of the release benches
+     - grade sign-off bench and power checks (their clock items pass in runs
+       r20 and r22b: core_clk at 0.91 ns, fabric_clk at 4.0 ns in the bench,
+       no clock faster than its SDC in the power run); four-state check of
+       the grade at 0.909 and 4.0 ns; lock check of the release benches
+       (runs r22 and r22b)
    * - G2
      - The floorplan stage sizes the die from the netlist at 52%, and the
        bands, slice columns and pins follow the bands' area shares. A cell
@@ -214,8 +217,9 @@ requirements, the release 1.1 margins and the kit's Liberty files.
        ``flow/footprint.tcl``). The power grid and the slice slots follow
        from them with the release's scripts.
      - sign-off frozen (ports, pins, pin order, outline against the release
-       1.1 DEF) and the die_area goal; floorplan check of the grade (die, core,
-       macros, pins, slots equal to the release's)
+       1.1 DEF) and the die_area goal, passing in runs r18, r20 and r22b;
+       floorplan check of the grade (die, core, macros, pins, slots equal to
+       the release's), passing in runs r19 and r22
    * - G3
      - The first starting table used release 1.0 margins. In release 1.1,
        ``coef_ready`` to the saturation count has +44.2 ps at 1.0 GHz, so
@@ -235,8 +239,8 @@ requirements, the release 1.1 margins and the kit's Liberty files.
      - Both stay in ps in the grade's SDC, the bound with its reason from the
        synchronizers and the held words (at least 1,818 ps on core_clk), the
        reset delay as the controller's own delay to the pin.
-     - grade sign-off exceptions and slack checks; integration notes, section
-       Release 2.0
+     - grade sign-off exceptions and slack checks, passing in runs r18, r20
+       and r22b; integration notes, section Release 2.0
    * - G5
      - Seen by reading: the fill step built SLVT fill names with an ``_S``
        suffix, while the kit's SLVT cells end in ``_SL``.

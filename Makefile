@@ -80,10 +80,20 @@ ci: check-model check-vectors unit fourstate-rtl ci-function ci-eco1 ci-layout c
 # SIGNOFF
 # The whole run rebuilds release 1.0, the ECO of release 1.1 (Makefile.eco) and the 1.1 GHz grade
 # (Makefile.fast) to GDS, with their views and own checks, and then runs the command on each,
-# two at a time with four threads each; the target fails if any run fails. Three at once ran out
-# of memory (run r19). SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# two at a time with four threads each. The target fails unless every run ends in SIGNOFF PASS,
+# since only that is signed off: a run that is OPEN (all that failed is pending) exits 0 but
+# fails the target too. Three at once ran out of memory (run r19). SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_CONFIGS := $(CONFIG) $(ECO1_CONFIG) $(FAST_CONFIG)
 SIGNOFF_SIDE_BY_SIDE ?= 2
+
+# One whole run of a configuration into its folder, its output kept beside it; like the target
+# above, it fails unless the run ends in SIGNOFF PASS.
+define signoff_one
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(1) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(2) 2>&1 | tee $(BUILD)/signoff/$(2).log
+	@tail -n 1 $(BUILD)/signoff/$(2).log | grep -q '^SIGNOFF PASS ' || { echo "$(2) is not signed off"; exit 1; }
+endef
 
 signoff: release-1.0-checks eco1-checks eco1-model eco1-handoff eco1-margins eco1-picture \
   fast-footprint fast-checks fast-bench-ratio fast-handoff fast-margins fast-picture
@@ -99,13 +109,17 @@ signoff: release-1.0-checks eco1-checks eco1-model eco1-handoff eco1-margins eco
 	  done; \
 	  for pid in $$pids; do wait $$pid || failed=1; done; \
 	done; \
-	for config in $(SIGNOFF_CONFIGS); do tail -n 1 $(BUILD)/signoff/$$(basename $$config .toml).log; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  verdict=$$(tail -n 1 $(BUILD)/signoff/$$(basename $$config .toml).log); echo "$$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
+	done; \
+	[ $$failed -eq 0 ] || echo "not every configuration is signed off"; \
 	exit $$failed
 
 release-1.0-checks: finish clock-report check-slots checks check-floorplan handoff margins picture
 
 signoff-release-1.0: release-1.0-checks
-	signoff run $(CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/walvis_dpd
+	$(call signoff_one,$(CONFIG),walvis_dpd)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/vectors $(BUILD)/eco1

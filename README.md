@@ -162,7 +162,10 @@ among them the unit testbenches (`make unit`), the flow stages (`make synth`,
 1.1 (`make eco1`, `make eco1-signoff`), the 1.1 GHz grade (`make fast`,
 `make fast-signoff`, `make fast-bench-ratio`), the hand-off views of all three
 releases (`make handoff`) and the full rebuild with the own checks of the
-three layouts and their three sign-offs side by side (`make signoff`). CI
+three layouts and their three sign-offs side by side (`make signoff`, which
+fails unless every run ends in SIGNOFF PASS, and so fails on the grade until
+its bench fault is settled; `make signoff-release-1.0`, `make eco1-signoff`
+and `make fast-signoff` hold each run to the same rule). CI
 also runs the ECO configuration's lock, design and bench checks on the
 patched tree, and the grade's tree, flow through detailed placement, early
 sign-off run, bench (open, for the bench fault) and floorplan check. The

@@ -157,4 +157,5 @@ CI
 
 ``.ci/run`` in a fresh clone of 6cbe766 with an empty HOME passed in 1,247 s
 (20.8 minutes), beside the own checks and the two releases' sign-offs of
-this run.
+this run. It passed again in a fresh clone of 4173bfc, the commit after the
+records, in 1,084 s (18.1 minutes) with nothing beside it.

@@ -169,6 +169,6 @@ and `make fast-signoff` hold each run to the same rule). CI
 also runs the ECO configuration's lock, design and bench checks on the
 patched tree, and the grade's tree, flow through detailed placement, early
 sign-off run, bench (open, for the bench fault) and floorplan check. The
-whole of `.ci/run` took 20.8 minutes in a fresh clone of 6cbe766 with an
-empty HOME, beside the own checks and two sign-off runs of run r22 (17.7
-minutes on 47d2b24 beside one).
+whole of `.ci/run` took 18.1 minutes in a fresh clone of 4173bfc with an
+empty HOME and nothing beside it, and 20.8 minutes on 6cbe766 beside the own
+checks and two sign-off runs of run r22.

@@ -96,7 +96,7 @@ define signoff_one
 endef
 
 signoff: release-1.0-checks eco1-checks eco1-model eco1-handoff eco1-margins eco1-picture \
-  fast-footprint fast-checks fast-bench-ratio fast-handoff fast-margins fast-picture
+  fast-footprint fast-checks fast-bench-ratio fast-bench-start fast-handoff fast-margins fast-picture
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; set -- $(SIGNOFF_CONFIGS); \
 	while [ $$# -gt 0 ]; do \

@@ -82,9 +82,9 @@ ci: check-model check-vectors unit fourstate-rtl ci-function ci-eco1 ci-layout c
 # (Makefile.fast) to GDS, with their views and own checks, and then runs the command on each,
 # two at a time with four threads each. The target fails unless every run ends in SIGNOFF PASS,
 # since only that is signed off: a run that is OPEN (all that failed is pending) exits 0 but
-# fails the target too. Three at once ran out of memory (run r19). SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
-SIGNOFF_CONFIGS := $(CONFIG) $(ECO1_CONFIG) $(FAST_CONFIG)
+# fails the target too. Three at once ran out of memory (run r19). The grade comes first, so that
+# its verdict is known after the first pair. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CONFIGS := $(FAST_CONFIG) $(CONFIG) $(ECO1_CONFIG)
 SIGNOFF_SIDE_BY_SIDE ?= 2
 
 # One whole run of a configuration into its folder, its output kept beside it; like the target

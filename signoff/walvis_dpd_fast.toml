@@ -79,12 +79,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # POWER
-# The activity comes from the workload with fabric_clk at 4.55 ns, five core periods as the simulator
-# steps them and slower than the SDC's 4.0 ns; core_clk runs at 0.909 ns. At 4.0 ns the locked
-# bench's ITER_CYCLES check fails for a reason of its own (signoff/pending), and the power check
-# needs a run that passes.
+# The activity comes from the workload at the SDC's clocks: core_clk at 0.909 ns and fabric_clk at
+# 4.0 ns.
 [power]
-workload = "+test=workload +seed=1 +cases=build/fast/tree/tests/cases/top +fabric_period_ns=4.55"
+workload = "+test=workload +seed=1 +cases=build/fast/tree/tests/cases/top +fabric_period_ns=4.0"
 
 # CROSSINGS
 [[crossing]]

@@ -343,17 +343,36 @@ The grade's floorplan check (``scripts/check_floorplan.tcl`` with
 ``FLOORPLAN_SOURCE``) reports the utilization instead of judging it, and
 holds die, core, every macro's place and orientation, every pin shape and the
 slice slots to the footprint record and to the release's slots.
-``make fast-bench-ratio`` runs the locked bench of the grade's tree at
-0.909 ns with fabric_clk at 3.64 ns, four core periods as the simulator's
-1 ps steps make them (0.910 ns), where the bench's ITER_CYCLES offset check
-holds, and fails unless every one of the 12 runs ends in BENCH PASS. It stands
-in for the sign-off's bench runs at 4.0 ns that stay open. Run at five and six
-core periods, the same bench fails start_handshake (seed 8) on release 1.1's
-RTL too. That is a second fault of the bench, listed open: for a START that a
-fabric reset cuts, it takes the data phase to end one fabric cycle after the
-address phase, although a write to CONTROL has a wait state, and it rounds its
-first core edge to the nearest, so at five core periods and more it can
-present x[0] on the third core edge after the edge that ends the data phase.
+The grade's bench is the release 1.1 bench with two patches of the grade:
+``grade/01_bench.patch`` adds the fabric period, and
+``grade/02_bench_start.patch`` fixes two faults of the locked bench that the
+grade's clocks bring out (design review, findings G6 and G7). The count of an
+iteration starts on the first core edge after the end of the START data
+phase, where the locked bench takes the core edge nearest to it, and a START
+that a fabric reset cuts ends its data phase after the wait state of its
+CONTROL write, where the locked bench ends it one fabric cycle earlier.
+Releases 1.0 and 1.1 keep running the locked bench at their whole ratio.
+
+``make fast-bench-start`` (``tests/bench_start/run.py``) runs the grade's
+bench on good and damaged designs, 38 runs, each against an outcome written
+in the script, and exits 1 if one differs or ends without a verdict: the 12
+runs at 0.909 and 4.0 ns and at 1.0 and 4.0 ns pass; start_handshake (seed 8)
+with fabric_clk at five and six core periods passes, and fails without the
+second patch at three of four clock pairs, first in the START cut by the
+fabric reset; an RTL copy whose ITER_CYCLES count starts a cycle late in
+every second iteration fails the offset check; a copy whose capture arms 6
+cycles late fails on plain STARTs and first on the cut START of
+start_handshake; one that arms 5 cycles late, at the interface's bound,
+passes. The copies are written under ``build/bench_start``. Its record is run
+r23; a first draft of its expectations was wrong at one clock pair, and the
+script reported it and exited 1.
+
+``make fast-bench-ratio`` runs the grade's bench at 0.909 ns with fabric_clk
+at 3.64 ns, four core periods as the simulator's 1 ps steps make them
+(0.910 ns), the whole ratio of releases 1.0 and 1.1, and fails unless every
+one of the 12 runs ends in BENCH PASS. Before the second patch it stood in
+for the sign-off's bench runs at 4.0 ns, which failed the offset check; it is
+kept as a run of the grade at the releases' ratio.
 
 ``tests/unit/arm`` (in ``make unit``) measures the design's side at the top
 level of the release 1.1 RTL: for plain STARTs, STARTs whose data phase ends
@@ -369,11 +388,12 @@ the RTL whose start request ignores the fabric reset it fails on every START
 cut in its wait state.
 
 The design's latency is the same at every phase, so the ITER_CYCLES offset
-that the bench finds at 4.0 ns moves only with the bench's own first edge,
-the core edge nearest the end of the data phase. A probe of the workload run
+that the locked bench finds at 4.0 ns moves only with the bench's own first
+edge, the core edge nearest the end of the data phase. A probe of the workload run
 at 0.909 and 4.0 ns printed an offset of 2 in the three iterations where that
 edge fell 0.17 to 0.46 core periods after the end of the data phase, and 3 in
-the three where it fell 0.13 to 0.48 periods before it.
+the three where it fell 0.13 to 0.48 periods before it. With the grade's
+second patch the same run reads 2 in all six (run r23).
 
 The first fault leaves out the RESULT field, which simulation sees. Leaving out
 the read data instead (the ID bits) passes the script, because simulation does

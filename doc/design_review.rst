@@ -1,15 +1,18 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no
-part in it, by reading and arithmetic. Each finding below was fixed in the
+The plan was reviewed twice against the requirements, by reading and
+arithmetic. Each finding below was fixed in the
 plan or the specification before the RTL was written, and each names the test
 or run that covers it. Findings R1 to R10 come from the first review and S1 to
 S5 from the second. T1 to T3 come from a review of the hand-off of the first
 signed-off layout (run r06), and were fixed in the flow and the documents.
 E1 to E4 come from the review of the functional ECO of release 1.1, and G1 to
 G5 from the review of the 1.1 GHz grade's plan, which was read against the
-requirements, the release 1.1 margins and the kit's Liberty files.
+requirements, the release 1.1 margins and the kit's Liberty files. G6 and G7
+are two faults of the locked testbench that the grade's sign-off (run r22b)
+and a probe of it found; they are fixed in the grade's copy of the bench
+only, and releases 1.0 and 1.1 keep running the locked bench.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +252,31 @@ requirements, the release 1.1 margins and the kit's Liberty files.
        (L, R, SL).
      - grade final layout: fill count by flavor in run r17; DRC and LVS of
        the grade
+   * - G6
+     - The bench starts an iteration's count on the core edge nearest the end
+       of the START data phase. At a clock ratio that is not whole, that edge
+       falls before or after the end by phase, while the design's latency
+       from it is fixed, so the ITER_CYCLES offset reads 2 or 3 within one
+       run: 8 of the 12 grade runs at 0.909 and 4.0 ns fail the check that
+       holds it to one value.
+     - high
+     - ``grade/02_bench_start.patch``: the count starts on the first core
+       edge after the end of the START data phase, at every ratio. The
+       check and its bounds are unchanged.
+     - run r23 (12 of 12 grade runs pass, offset 2 in every workload
+       iteration; an RTL copy whose count starts a cycle late in every
+       second iteration fails the offset check); grade sign-off bench,
+       gatesim, coverage and mutants
+   * - G7
+     - For a START that a fabric reset cuts, the bench ends the data phase
+       one fabric cycle after the address phase, without the wait state of a
+       CONTROL write. With fabric_clk at five or six core periods it presents
+       x[0] on the third core edge after the real end of the data phase,
+       before the design is armed, and start_handshake (seed 8) fails.
+     - medium
+     - The same patch ends a cut START's data phase two fabric cycles after
+       its address phase, where the slave ends it.
+     - run r23 (start_handshake at five and six core periods passes with the
+       patch and fails without it at 1.0 and 5.0, 1.0 and 6.0, and 0.909 and
+       5.454 ns; an RTL copy that arms 6 cycles late fails at the cut START);
+       tests/unit/arm

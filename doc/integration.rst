@@ -595,7 +595,11 @@ pins are those of release 1.1: the sign-off's ``[frozen]`` check holds ports,
 pins, pin order and outline against the release 1.1 final DEF, and the
 floorplan check finds every macro and pin shape where the release has it. A
 release 1.1 instance can therefore be replaced by the grade without a change
-to the SoC's floorplan or grid. What differs for the SoC:
+to the SoC's floorplan or grid. The grade is signed off (run r24, SIGNOFF
+PASS with 30 checks on 2f7c5d8); its bench is the release 1.1 bench with the
+grade's two patches (release notes, section Release 2.0), and its cycle
+figures are release 1.1's: 33,272 cycles an iteration and 10,371 for Gram in
+the workload. What differs for the SoC:
 
 - The Liberty views, netlist, SPEF and GDS are the grade's own. Its arcs are
   faster, and its views SDC clocks ``core_clk`` at 0.909 ns.
@@ -625,23 +629,23 @@ The minimum reset lengths stay 16 core and 4 fabric cycles (14.5 ns of
 ``core_rst_n`` at 1.1 GHz), and the fabric-side figures of the Resets section
 hold unchanged.
 
-The clock tree of the grade, from the sign-off's report of run r18 at SS, TT
+The clock tree of the grade, from the sign-off's report of run r24 at SS, TT
 and FF, has a mean arrival of 393.8, 297.2 and 242.6 ps on ``core_clk`` and
 402.2, 296.8 and 235.5 ps on ``fabric_clk``. Every port register lies within
 8.3 ps of its clock's mean at every corner, against the 45 ps limit.
 
 Power and current at 1.1 GHz, from the sign-off's power and IR checks on the
-grade's layout (run r18, follow-up run), with the same SRAM powers and the
-workload's activity (fabric_clk at 4.55 ns in that run, since the locked
-bench's workload fails its own cycle check at 4.0 ns). Like the figures of
-release 1.0, they rest on the typical-only fakeram views and are estimates.
+grade's layout (run r24), with the same SRAM powers and the workload's
+activity at the SDC's clocks (core_clk 0.909 ns, fabric_clk 4.0 ns). Like
+the figures of release 1.0, they rest on the typical-only fakeram views and
+are estimates.
 
 =============================  =================================================
 figure                         value
 =============================  =================================================
-power, one engine              68.8 mW at TT, of which 54.6 mW in the SRAM macros
+power, one engine              68.9 mW at TT, of which 54.6 mW in the SRAM macros
 leakage                        1.20 mW, 0.05 mW of it in the standard cells
-current, one engine            98.3 mA at 0.70 V (197 mA for both engines)
+current, one engine            98.5 mA at 0.70 V (197 mA for both engines)
 static IR drop, VDD            7.65 mV (1.09%), at ``u_buffer_a``
 static IR drop, VSS            6.77 mV (0.97%), at ``u_buffer_b``
 =============================  =================================================

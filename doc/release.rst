@@ -8,10 +8,9 @@ Release 2.0 is the 1.1 GHz grade of the release 1.1 function: the same RTL,
 ports, registers and results, laid out anew at ``core_clk`` 0.909 ns at SS
 (0.63 V, 100 C) with 5% OCV, in the footprint of release 1.1 (Walvis-DPD
 specification, section 1.1 GHz grade). No RTL change was needed: the trial
-placement met every path group with the Vt stage (run r16), and no patch but
-the bench's fabric period plusarg is applied to the release 1.1 tree.
-Releases 1.0 and 1.1 stay buildable, and after the flow's changes both
-rebuilt to the same final DEF and netlist as in run r15 (run r17).
+placement met every path group with the Vt stage (run r16). Releases 1.0 and
+1.1 stay buildable, and after the flow's changes both rebuilt to the same
+final DEF and netlist as in run r15 (run r17).
 
 ``make handoff`` writes the grade's views into ``build/handoff_2.0`` beside
 those of releases 1.0 (``build/handoff``) and 1.1 (``build/handoff_1.1``),
@@ -20,42 +19,43 @@ For the SoC, release 2.0 changes the Liberty views, netlist, SPEF, GDS and
 scan chain order; the abstract, pins, outline and supply pins are those of
 release 1.1 (integration notes, section Release 2.0).
 
-What was run on the grade's layout (runs r18 and r20; r20 is the grade's
-half of the whole ``make signoff`` of run r19 on 3b1478a, repeated alone after
-its first start ran out of memory beside the two release runs; run r22 is the
-whole ``make signoff SIGNOFF_ARGS=--record`` on 6cbe766, with the same
-results, and r22b the grade's run after it):
+The grade's bench is the release 1.1 bench with the two patches of the grade
+(``grade/``): the first adds the fabric period as a plusarg, so that the
+grade's runs keep fabric_clk at the SDC's 4.0 ns; the second fixes two faults
+of the locked bench that a clock ratio that is not whole brings out
+(Walvis-DPD design review, findings G6 and G7): it starts an iteration's
+count on the first core edge after the end of the START data phase, and ends
+the data phase of a START cut by a fabric reset after the CONTROL write's
+wait state. Every check of the bench is kept. Run r23 shows the patched bench
+passing all 12 runs at the grade's and at release 1.1's clocks, with release
+1.1's cycle figures, and failing on RTL copies whose ITER_CYCLES count or
+capture arming is late. The simulator steps in 1 ps, so the 0.909 ns core
+clock runs as 0.910 ns in every bench run; the bench was not changed for it.
+Releases 1.0 and 1.1 keep running the locked bench.
 
-- the whole sign-off, ``signoff run signoff/walvis_dpd_fast.toml --record``:
-  every layout, timing, logic and deck check passed, the setup slack is
-  +9.1 ps and the hold slack +12.6 ps over both modes and all corners, and
-  the ``[frozen]`` check of ports, pins, pin order and outline against the
-  release 1.1 DEF passed;
-- the own checks: clock report in six sessions, slot check, four-state check
-  on the RTL and the netlist at 0.909 and 4.0 ns, scan shift on the placed
-  and the final netlist with SS and FF delays, the floorplan check against
-  the footprint record, the SLVT share (1.4%), the views check and
-  read-back, and the locked bench at the grade's core period with the
-  bench's own 4:1 clock ratio (12 of 12 runs pass).
+The grade is signed off by the whole ``make signoff SIGNOFF_ARGS=--record``
+from a clean worktree of 2f7c5d8 (run r24, ``runs/r24_whole_signoff.rst``):
+``signoff run signoff/walvis_dpd_fast.toml`` gave SIGNOFF PASS with 30 checks
+and the lock compared, bench (16 of 16), gate-level simulation on the
+synthesized and the final netlist from four start states (24 of 24),
+coverage (99.5% of lines, 98.9% of branches), mutants (28 of 30 and 16 of 20)
+and the cycle goals (33,272 and 10,371 cycles) included. Setup slack is
++9.1 ps and hold slack +12.6 ps over both modes and all corners, power at TT
+68.9 mW with fabric_clk at 4.0 ns, and IR drop 1.09%. The ``[frozen]`` check
+of ports, pins, pin order and outline against the release 1.1 DEF passed, and
+the five faults of the grade's own checks were caught. The own checks passed
+in the same run: clock report in six sessions, slot check, four-state check
+on the RTL and the netlist at 0.909 and 4.0 ns, scan shift on the placed and
+the final netlist with SS and FF delays, the floorplan check against the
+footprint record, the SLVT share (1.4%), the views check and read-back, the
+bench at the 4:1 ratio and the bench patch's runs (``make
+fast-bench-start``). Releases 1.0 and 1.1 gave SIGNOFF PASS in the same run
+with the DEF and netlist of run r17.
 
-What is open, and why (``signoff/pending``): the locked bench fails 8 of its
-12 runs at the grade's clocks, on one check of its own that holds the
-ITER_CYCLES offset constant, which is true only at a whole ratio of the
-clocks. The sign-off's bench, gate-level simulation, coverage and mutants
-checks need every run to pass, so they stay open for the grade; the same RTL
-passed them in release 1.1 (run r12). A probe found that the bench's
-start_handshake run also fails at fabric ratios of five and six, on release
-1.1's RTL too: a second fault of the bench, which presents x[0] too early
-after a START cut by a fabric reset. ``tests/unit/arm`` measures the design
-capturing from the fourth core edge after the data phase, within the
-ninth allowed, at the grade's clocks and at those ratios (Reset and scan
-checks, section Faults planted in the checks). The record of the grade's
-figures, short of the power figure until then, was completed by run r22. The
-release run ``signoff run signoff/walvis_dpd_fast.toml --release`` (run r21)
-failed on the bench items and the record and passed the other 24 checks.
-The grade's last sign-off (run r22b) gave SIGNOFF OPEN, with 26 checks
-passing and only the bench's consequences open. Release 2.0 is therefore not
-signed off: its sign-off needs a change to the locked bench.
+What stays open (``signoff/pending``): mutant survivors 28 and 105, as in
+releases 1.0 and 1.1, since the grade's draw has the same six survivors.
+Power, IR drop and the SRAM paths are estimates from the typical-only
+fakeram views.
 
 Release 1.1
 -----------

@@ -645,3 +645,21 @@ and the bands from the release 1.1 final DEF, through a record that
 them with the release's scripts and come out the same. The outline was set
 by the 52% rule at RTL freeze, and the grade's own utilization at the
 floorplan is 51.79% (run r16).
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the release 1.1 testbench with the two patches in ``grade/``.
+The first gives the fabric period as a plusarg, so that the grade's runs keep
+fabric_clk at 4.0 ns while core_clk runs at 0.909 ns. The second mends two
+faults of the bench that only a clock ratio that is not whole brings out
+(Walvis-DPD design review, findings G6 and G7): an iteration's count starts
+on the first core edge after the end of the START data phase, and a START cut
+by a fabric reset ends its data phase after the wait state of its CONTROL
+write. The bench's checks and bounds are unchanged: x[0] comes on the ninth
+core edge after the data phase, after the arming bound of 8 core cycles, and
+the ITER_CYCLES offset must be one value within a run. In the grade's
+sign-off (run r24) all 12 runs pass at 0.909 and 4.0 ns, with the cycle
+figures of release 1.1 (33,272 and 10,371), an ITER_CYCLES offset of 2, and
+coverage of 99.5% of lines and 98.9% of branches. The simulator steps in
+1 ps, so its core clock runs at 0.910 ns.

@@ -32,12 +32,14 @@ r20    1.1 GHz sign-off, FAIL      3b1478a          +9.1   0    +12.6  0        
 r21    1.1 GHz release run, FAIL   3b1478a          +9.1   0    +12.6  0         0    12,035
 r22    whole make signoff, record  6cbe766          +14.5  0    +8.3   0         0    12,095
 r22b   1.1 GHz sign-off, OPEN      dd8eb11          +9.1   0    +12.6  0         0    12,035
+r23    grade bench patch runs      a1c05fd          n/a    n/a  n/a    n/a       n/a  n/a
+r24    whole signoff, 3 PASS       2f7c5d8          +9.1   0    +12.6  0         0    12,035
 =====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
 hold is the worst of both modes and every corner, and WNS is the worst setup
 at SS in functional mode. ``signoff.csv`` is written by the sign-off command
-(``make signoff SIGNOFF_ARGS=--record``), last in run r22, and holds the
+(``make signoff SIGNOFF_ARGS=--record``), last in run r24, and holds the
 figures of release 1.0, which equal those of runs r06, r08 and r11, those of
 the ECO (``walvis_dpd_eco1``), which equal run r12's, and those of the grade
 (``walvis_dpd_fast``).
@@ -55,13 +57,21 @@ checks passing on both layouts; its row gives the ECO's figures, and release
 build folder, where make found them up to date.
 
 Runs r16 to r18, r20, r21 and r22b are the 1.1 GHz grade (release 2.0),
-whose slacks are at its 0.909 ns period. Its row in ``signoff.csv`` comes
-from run r22, which added the power figure to run r18's. Run r19 was the
+whose slacks are at its 0.909 ns period, as are those of runs r24 and
+r25. Run r19 was the
 whole ``make signoff`` of the three; its row gives release 1.0's figures, and
 release 1.1 passed with run r12's. Its grade run ran out of memory and was
 repeated as run r20. Run r22 repeated the whole ``make signoff`` with
 ``--record`` on 6cbe766 (``r22_whole_signoff.rst``): both releases passed
 with their figures unchanged, and its row gives release 1.0's.
+
+Run r23 is the grade's bench patch on good and damaged RTL copies
+(``r23_bench_patch.rst``). Run r24 was the whole ``make signoff
+SIGNOFF_ARGS=--record`` on 2f7c5d8 (``r24_whole_signoff.rst``): all three
+configurations gave SIGNOFF PASS with the lock compared, the grade for the
+first time, with its bench patched; its row gives the grade's figures, and
+both releases' figures came out unchanged. The grade's row in
+``signoff.csv`` comes from it.
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

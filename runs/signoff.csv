@@ -29,6 +29,8 @@ walvis_dpd_eco1,setup_slack_ns,0.015931
 walvis_dpd_eco1,synth_cells,68387
 walvis_dpd_eco1,timed_endpoints,57844
 walvis_dpd_eco1,wire_length_um,701086
+walvis_dpd_fast,bench_gram_cycles,10371
+walvis_dpd_fast,bench_iteration_cycles,33272
 walvis_dpd_fast,cell_area_um2,12034.5
 walvis_dpd_fast,core_area_um2,37780.9
 walvis_dpd_fast,die_area_um2,39920
@@ -37,7 +39,7 @@ walvis_dpd_fast,exceptions,6
 walvis_dpd_fast,hold_slack_ns,0.012569
 walvis_dpd_fast,max_delays_ns,1
 walvis_dpd_fast,period_ns,0.909
-walvis_dpd_fast,power_mw,68.807
+walvis_dpd_fast,power_mw,68.9308
 walvis_dpd_fast,setup_slack_ns,0.009145
 walvis_dpd_fast,synth_cells,67734
 walvis_dpd_fast,timed_endpoints,57852

@@ -10,7 +10,10 @@ coefficient set for each of the four transmit chains that it adapts in turn.
 The block is one flat ASAP7 macro, `walvis_dpd`, with nine SRAM macros,
 clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 250 MHz. Release 2.0 is a 1.1 GHz grade of the same function in the same
-footprint.
+footprint. Releases 1.0, 1.1 and 2.0 are signed off: the whole `make
+signoff` of run r24 on 2f7c5d8 gave SIGNOFF PASS on each of the three, with
+the own checks passing on all three layouts. Two mutant survivors and the
+estimates from the typical-only SRAM views stay open (`signoff/pending`).
 
 ![Placement: cells by unit, SRAMs, slice columns, zones and pin groups](runs/placement.png)
 
@@ -19,7 +22,7 @@ r08, west to east as the data flows. The routed layout is in `runs/layout.png`,
 and the pictures of the 1.1 GHz grade (run r17) are `runs/placement_2.0.png`
 and `runs/layout_2.0.png`.
 
-## Release 2.0, 1.1 GHz grade: not signed off
+## Release 2.0, 1.1 GHz grade: signed off
 
 Release 2.0 lays out the release 1.1 function anew at `core_clk` 1.1 GHz
 (0.909 ns at SS, 5% OCV) in the footprint of release 1.1, with SLVT cells
@@ -28,27 +31,20 @@ release notes in `doc/release.rst`). No RTL change was needed. `make fast`
 builds it with the release's stage scripts and the grade's settings, and
 `make handoff` writes its views into `build/handoff_2.0`.
 
-Its sign-off (run r18, `runs/r18_grade_signoff.rst`) passed every layout,
-timing, logic and deck check, the `[frozen]` check against the release 1.1
-DEF among them, and its follow-up run passed power and IR drop. In the whole
-`make signoff SIGNOFF_ARGS=--record` on 6cbe766 (run r22,
-`runs/r22_whole_signoff.rst`) it passed 25 checks, power, IR and all five
-planted faults included, and its run on dd8eb11 (r22b) gave SIGNOFF OPEN (26
-passed, the rest open only for the bench fault); its release run (r21) failed
-under the release bars. It is **not signed off**: the locked testbench fails 8 of its 12 runs at 0.909 and 4.0 ns on one
-check of its own, which holds the ITER_CYCLES offset constant. The bench
-starts its count on the core edge nearest the end of the START data phase,
-which falls before or after it by phase whenever the clock ratio is not
-whole, while the design starts a fixed number of edges after it
-(`tests/unit/arm`), so no design with a synchronized start passes it at the
-grade's clocks. The bench, gate-level simulation, coverage, mutants and the
-cycle goals therefore stay open in `signoff/pending`, and the grade's
-sign-off needs a change to the locked bench. The same bench passes all 12
-runs at the grade's core period with its own 4:1 ratio (`make
-fast-bench-ratio`). A second fault of the bench, which presents x[0] too
-early after a START cut by a fabric reset when fabric_clk is longer than
-about 4.5 core periods, is listed there too; it does not arise at 4.0 or
-4.4.
+The grade is **signed off**: the whole `make signoff SIGNOFF_ARGS=--record`
+from a clean worktree of 2f7c5d8 (run r24, `runs/r24_whole_signoff.rst`)
+gave SIGNOFF PASS on the grade with 30 checks and the lock compared, bench,
+gate-level simulation, coverage, mutants and the cycle goals included, and
+on releases 1.0 and 1.1, with the own checks passing on all three layouts.
+Its bench is the release 1.1 bench with the grade's two patches in `grade/`:
+the fabric period as a plusarg, and the fix of two faults of the locked bench
+that only a clock ratio that is not whole brings out (review findings G6 and
+G7). The count of an iteration starts on the first core edge after the START
+data phase, and a START cut by a fabric reset ends its data phase after the
+CONTROL wait state. Run r23 (`make fast-bench-start`) shows the patched
+bench passing at the grade's and release 1.1's clocks and failing on RTL
+copies with a late ITER_CYCLES count or a late capture. Releases 1.0 and 1.1
+keep running the locked bench.
 
 ## Release 1.1
 
@@ -60,8 +56,8 @@ RTL, model and testbench, and `make eco1` patches the routed release database
 with 145 cells, removes 26 and moves none. Release 1.0 stays buildable as it
 was released (`make finish`, `make handoff` writes both releases' views).
 
-The whole `make signoff SIGNOFF_ARGS=--record` on 6cbe766 (run r22,
-`runs/r22_whole_signoff.rst`) gave SIGNOFF PASS on releases 1.0 and 1.1
+The whole `make signoff SIGNOFF_ARGS=--record` on 2f7c5d8 (run r24,
+`runs/r24_whole_signoff.rst`) gave SIGNOFF PASS on releases 1.0 and 1.1
 again, with the lock compared, the own checks passing on all three layouts,
 and both releases at the same DEF and netlist as after the flow's changes
 for the grade (run r17).
@@ -93,19 +89,19 @@ core 395.28 x 95.58 um. Open: two mutant survivors (28 and 105), listed in
 ## Targets and results
 
 Release 1.0 figures come from run r08 on commit 0d6ee64, release 1.1 figures
-from run r12 on commit adfc469, and release 2.0 figures from run r18 on
-commit 7e10e1e (power and IR from its follow-up run on 397bf47's
-configuration, the bench ratio check from run r18's own checks). The limits
+from run r12 on commit adfc469, and release 2.0 figures from run r24 on
+commit 2f7c5d8, on the layout of run r17 (the register-to-register slack from
+the margins table of the same run). The limits
 are release 1.0's; the grade's core_clk is 0.909 ns and its port-register skew
 limit 45 ps.
 
-| target | limit | release 1.0 (r08, 0d6ee64) | release 1.1 (r12, adfc469) | release 2.0 (r18, 7e10e1e) |
+| target | limit | release 1.0 (r08, 0d6ee64) | release 1.1 (r12, adfc469) | release 2.0 (r24, 2f7c5d8) |
 |---|---|---|---|---|
-| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | bit-exact, RESULT with CLAMPED and ID checked in all 12 runs | bit-exact in all 12 runs; 8 runs fail the bench's ITER_CYCLES offset check at 4.0 ns (open), 12 of 12 pass at the 4:1 ratio |
-| iteration_cycles (workload) | 36,000 | 33,272 | 33,272 | 33,272 printed; the sign-off takes no figure (open) |
-| gram_cycles (workload) | 10,375 | 10,371 | 10,371 | 10,371 printed; no figure taken (open) |
-| RTL lines and branches covered | 90% | 99.4%, 98.8% | 99.5%, 98.9% | not measured, the bench runs fail (open) |
-| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | 28 of 30 (93.3%), 16 of 20 (80%) | not measured (open) |
+| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | bit-exact, RESULT with CLAMPED and ID checked in all 12 runs | bit-exact, RESULT and ID checked in all 12 runs at 0.909 and 4.0 ns (the grade's bench) |
+| iteration_cycles (workload) | 36,000 | 33,272 | 33,272 | 33,272 |
+| gram_cycles (workload) | 10,375 | 10,371 | 10,371 | 10,371 |
+| RTL lines and branches covered | 90% | 99.4%, 98.8% | 99.5%, 98.9% | 99.5%, 98.9% |
+| mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | 28 of 30 (93.3%), 16 of 20 (80%) | 28 of 30 (93.3%), 16 of 20 (80%) |
 | die area (locked goal) | 39,920.1 um2 | 39,920.04 um2 (399.60 x 99.90 um, 52.09% at the floorplan) | 39,920.04 um2, outline frozen | 39,920.04 um2, release 1.1's footprint (51.79% at the floorplan) |
 | ECO cells added (goal) | 500 | n/a | 145 (113 logic, 12 flops, 20 repair buffers), 26 removed | n/a |
 | released cells moved (goal) | 0 | n/a | 0; ports, pins, pin order, outline, placement and clock tree kept (`[frozen]`) | n/a; ports, pins, pin order and outline of release 1.1 kept (`[frozen]`) |
@@ -119,11 +115,11 @@ limit 45 ps.
 | static IR drop per rail | 3% | 1.03% (VDD) | 1.03% (VDD) | 1.09% (VDD) |
 | SLVT share of cells | 35% | 0% | 0% | 1.4% (1,102 of 77,677) |
 | DRC | no marker beyond a stock block | none beyond the stock cells' | none beyond the stock cells' | none beyond the stock cells' |
-| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | passed, equivalence against the resynthesized RTL | passed but gate-level simulation (8 runs open) |
-| own checks, planted faults caught | all | 13 of 13 | 4 of 4 of the ECO's own | 5 of 5 of the grade's own (runs r20 and r22; r18 caught 3 of 4 before a fault text was corrected) |
+| LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | passed, equivalence against the resynthesized RTL | passed |
+| own checks, planted faults caught | all | 13 of 13 | 4 of 4 of the ECO's own | 5 of 5 of the grade's own |
 | scan shift on the final netlist, SS and FF delays | pass | 69 passed, 0 failed | 69 passed, 0 failed | 69 passed, 0 failed |
 | timing views against the routed block | 5 ps or 2% | within 1.1 ps at SS, TT and FF | pass at SS, TT and FF | pass at SS, TT and FF |
-| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | 65.4 mW, 52.2 mW of it in the SRAM macros | 68.8 mW at 1.1 GHz, 54.6 mW of it in the SRAM macros |
+| power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | 65.4 mW, 52.2 mW of it in the SRAM macros | 68.9 mW at 1.1 GHz, 54.6 mW of it in the SRAM macros |
 
 Power, IR drop and every SRAM path rest on the typical-only fakeram views,
 with each macro loaded by its Liberty power plus the specified macro power
@@ -144,7 +140,7 @@ and the lane decision are in the specification, section Size (run r07).
 | `scripts/` | own checks and small generators |
 | `signoff/` | sign-off configurations of release 1.0 and of the ECO, the locked limits and the open items |
 | `eco/` | the patches of release 1.1 to the frozen RTL, model and testbench |
-| `grade/` | the 1.1 GHz grade's patch to the release 1.1 testbench (fabric period) |
+| `grade/` | the 1.1 GHz grade's two patches to the release 1.1 testbench (fabric period; first edge of an iteration's count and the cut START) |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the in-house tools, with their versions |
 
@@ -160,15 +156,14 @@ the tools listed in `tools/README.rst`. `make help` lists the other targets,
 among them the unit testbenches (`make unit`), the flow stages (`make synth`,
 `make place`, `make route`, `make eco`, `make finish`), the ECO of release
 1.1 (`make eco1`, `make eco1-signoff`), the 1.1 GHz grade (`make fast`,
-`make fast-signoff`, `make fast-bench-ratio`), the hand-off views of all three
+`make fast-signoff`, `make fast-bench-start`, `make fast-bench-ratio`), the hand-off views of all three
 releases (`make handoff`) and the full rebuild with the own checks of the
 three layouts and their three sign-offs side by side (`make signoff`, which
-fails unless every run ends in SIGNOFF PASS, and so fails on the grade until
-its bench fault is settled; `make signoff-release-1.0`, `make eco1-signoff`
+fails unless every run ends in SIGNOFF PASS; `make signoff-release-1.0`, `make eco1-signoff`
 and `make fast-signoff` hold each run to the same rule). CI
 also runs the ECO configuration's lock, design and bench checks on the
 patched tree, and the grade's tree, flow through detailed placement, early
-sign-off run, bench (open, for the bench fault) and floorplan check. The
-whole of `.ci/run` took 18.1 minutes in a fresh clone of 4173bfc with an
-empty HOME and nothing beside it, and 20.8 minutes on 6cbe766 beside the own
-checks and two sign-off runs of run r22.
+sign-off run, bench (which must pass: CI fails on a run that is open) and
+floorplan check. The whole of `.ci/run` took 17.8 minutes in a fresh clone
+of 2f7c5d8 with an empty HOME, beside the own checks and the first two
+sign-off runs of run r24, and 18.1 minutes on 4173bfc with nothing beside it.

@@ -43,6 +43,9 @@ half period 0.4545 ns is stepped as 455 ps); the bench is not changed for
 it.
 
 The same 12 runs at the release 1.1 clocks, 1.0 and 4.0 ns: 12 of 12 pass.
+The grade's tree is the release 1.1 tree with the grade's two patches, which
+touch only the top-level bench and the four-state bench, so these are the
+patched bench's runs on release 1.1's RTL.
 The workload's cycle figures beside release 1.1's:
 
 ===================  ==============  ========================  ========================

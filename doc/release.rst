@@ -52,6 +52,14 @@ bench at the 4:1 ratio and the bench patch's runs (``make
 fast-bench-start``). Releases 1.0 and 1.1 gave SIGNOFF PASS in the same run
 with the DEF and netlist of run r17.
 
+Release 2.0 is released on commit fdf1071, which holds the records of run
+r24. The release run on it, ``signoff run signoff/walvis_dpd_fast.toml
+--release`` (run r25, ``runs/r25_grade_release.rst``), gave SIGNOFF PASS
+with 31 checks under the release bars, its record check comparing the 17
+figures of ``runs/signoff.csv``. Its views are those that ``make handoff``
+wrote into ``build/handoff_2.0`` in run r24 (views check and read-back, 19
+passed).
+
 What stays open (``signoff/pending``): mutant survivors 28 and 105, as in
 releases 1.0 and 1.1, since the grade's draw has the same six survivors.
 Power, IR drop and the SRAM paths are estimates from the typical-only

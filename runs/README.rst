@@ -34,6 +34,7 @@ r22    whole make signoff, record  6cbe766          +14.5  0    +8.3   0        
 r22b   1.1 GHz sign-off, OPEN      dd8eb11          +9.1   0    +12.6  0         0    12,035
 r23    grade bench patch runs      a1c05fd          n/a    n/a  n/a    n/a       n/a  n/a
 r24    whole signoff, 3 PASS       2f7c5d8          +9.1   0    +12.6  0         0    12,035
+r25    1.1 GHz release run, PASS   fdf1071          +9.1   0    +12.6  0         0    12,035
 =====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -71,7 +72,9 @@ SIGNOFF_ARGS=--record`` on 2f7c5d8 (``r24_whole_signoff.rst``): all three
 configurations gave SIGNOFF PASS with the lock compared, the grade for the
 first time, with its bench patched; its row gives the grade's figures, and
 both releases' figures came out unchanged. The grade's row in
-``signoff.csv`` comes from it.
+``signoff.csv`` comes from it. Run r25 is the grade's release run on
+fdf1071, SIGNOFF PASS with 31 checks, the record compared
+(``r25_grade_release.rst``).
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

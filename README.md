@@ -44,7 +44,10 @@ data phase, and a START cut by a fabric reset ends its data phase after the
 CONTROL wait state. Run r23 (`make fast-bench-start`) shows the patched
 bench passing at the grade's and release 1.1's clocks and failing on RTL
 copies with a late ITER_CYCLES count or a late capture. Releases 1.0 and 1.1
-keep running the locked bench.
+keep running the locked bench. Release 2.0 is released on fdf1071: the
+release run `signoff run signoff/walvis_dpd_fast.toml --release` on it (run
+r25, `runs/r25_grade_release.rst`) gave SIGNOFF PASS with 31 checks under
+the release bars, record included.
 
 ## Release 1.1
 

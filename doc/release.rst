@@ -60,7 +60,7 @@ figures of ``runs/signoff.csv``. Its views are those that ``make handoff``
 wrote into ``build/handoff_2.0`` in run r24 (views check and read-back, 19
 passed).
 
-What stays open (``signoff/pending``): mutant survivors 28 and 105, as in
+What stays open (``tb/pending``): mutant survivors 28 and 105, as in
 releases 1.0 and 1.1, since the grade's draw has the same six survivors.
 Power, IR drop and the SRAM paths are estimates from the typical-only
 fakeram views.

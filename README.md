@@ -12,8 +12,9 @@ clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 250 MHz. Release 2.0 is a 1.1 GHz grade of the same function in the same
 footprint. Releases 1.0, 1.1 and 2.0 are signed off: the whole `make
 signoff` of run r24 on 2f7c5d8 gave SIGNOFF PASS on each of the three, with
-the own checks passing on all three layouts. Two mutant survivors and the
-estimates from the typical-only SRAM views stay open (`signoff/pending`).
+the own checks passing on all three layouts. Two mutant survivors stay open
+(`tb/pending`), and power, IR drop and the SRAM paths are estimates from the
+typical-only SRAM views.
 
 ![Placement: cells by unit, SRAMs, slice columns, zones and pin groups](runs/placement.png)
 
@@ -87,7 +88,7 @@ c1e4d45 (run r09) gave SIGNOFF PASS under the release bars. Runs r10 and r11
 repeated the whole sign-off with the same figures. The RTL is frozen
 (specification, section RTL freeze), and the outline is die 399.60 x 99.90 um,
 core 395.28 x 95.58 um. Open: two mutant survivors (28 and 105), listed in
-`signoff/pending` with their reasons.
+`tb/pending` with their reasons.
 
 ## Targets and results
 
@@ -136,14 +137,14 @@ and the lane decision are in the specification, section Size (run r07).
 | `doc/` | specification, interface, model, flow, back end, checks, integration notes and the review table |
 | `model/` | bit-exact Python model and the generator of the test vectors |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and simulation models of the SRAM macros and the clock gate |
+| `tb/` | top-level testbench, simulation models of the SRAM macros and the clock gate, and the open items (`tb/pending`) |
 | `tests/` | unit testbenches (`tests/unit`), own checks, and test inputs (`tests/cases`) |
 | `constraints/` | SDC by mode, and the layout's own SDC; `constraints/fast/` for the 1.1 GHz grade |
 | `flow/` | layout scripts, one a stage |
 | `scripts/` | own checks and small generators |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO and of the 1.1 GHz grade, and the locked limits |
 | `eco/` | the patches of release 1.1 to the frozen RTL, model and testbench |
-| `grade/` | the 1.1 GHz grade's two patches to the release 1.1 testbench (fabric period; first edge of an iteration's count and the cut START) |
+| `grade/` | the 1.1 GHz grade's two patches to the release 1.1 testbench (fabric period; first edge of an iteration's count and the cut START), described in `grade/README.rst` |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the in-house tools, with their versions |
 

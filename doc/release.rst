@@ -58,7 +58,9 @@ r24. The release run on it, ``signoff run signoff/walvis_dpd_fast.toml
 with 31 checks under the release bars, its record check comparing the 17
 figures of ``runs/signoff.csv``. Its views are those that ``make handoff``
 wrote into ``build/handoff_2.0`` in run r24 (views check and read-back, 19
-passed).
+passed). On 9c999a0, which moves the open items to ``tb/pending`` and builds
+the same layouts and views, the whole ``make signoff`` (run r26) and the
+release run (run r27) gave SIGNOFF PASS again with the same figures.
 
 What stays open (``tb/pending``): mutant survivors 28 and 105, as in
 releases 1.0 and 1.1, since the grade's draw has the same six survivors.

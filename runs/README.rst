@@ -35,6 +35,8 @@ r22b   1.1 GHz sign-off, OPEN      dd8eb11          +9.1   0    +12.6  0        
 r23    grade bench patch runs      a1c05fd          n/a    n/a  n/a    n/a       n/a  n/a
 r24    whole signoff, 3 PASS       2f7c5d8          +9.1   0    +12.6  0         0    12,035
 r25    1.1 GHz release run, PASS   fdf1071          +9.1   0    +12.6  0         0    12,035
+r26    whole signoff, 3 PASS       9c999a0          +9.1   0    +12.6  0         0    12,035
+r27    1.1 GHz release run, PASS   9c999a0          +9.1   0    +12.6  0         0    12,035
 =====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -58,8 +60,8 @@ checks passing on both layouts; its row gives the ECO's figures, and release
 build folder, where make found them up to date.
 
 Runs r16 to r18, r20, r21 and r22b are the 1.1 GHz grade (release 2.0),
-whose slacks are at its 0.909 ns period, as are those of runs r24 and
-r25. Run r19 was the
+whose slacks are at its 0.909 ns period, as are those of runs r24 to
+r27. Run r19 was the
 whole ``make signoff`` of the three; its row gives release 1.0's figures, and
 release 1.1 passed with run r12's. Its grade run ran out of memory and was
 repeated as run r20. Run r22 repeated the whole ``make signoff`` with
@@ -74,7 +76,11 @@ first time, with its bench patched; its row gives the grade's figures, and
 both releases' figures came out unchanged. The grade's row in
 ``signoff.csv`` comes from it. Run r25 is the grade's release run on
 fdf1071, SIGNOFF PASS with 31 checks, the record compared
-(``r25_grade_release.rst``).
+(``r25_grade_release.rst``). Runs r26 and r27 repeated both on 9c999a0, where
+the open items moved to ``tb/pending``: the whole ``make signoff`` gave
+SIGNOFF PASS on all three configurations with ``signoff.csv`` unchanged
+(``r26_whole_signoff.rst``), and the grade's release run gave SIGNOFF PASS
+with 31 checks (``r27_grade_release.rst``).
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

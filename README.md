@@ -12,7 +12,8 @@ clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 250 MHz. Release 2.0 is a 1.1 GHz grade of the same function in the same
 footprint. Releases 1.0, 1.1 and 2.0 are signed off: the whole `make
 signoff` of run r24 on 2f7c5d8 gave SIGNOFF PASS on each of the three, with
-the own checks passing on all three layouts. Two mutant survivors stay open
+the own checks passing on all three layouts, and run r26 on 9c999a0 gave the
+same. Two mutant survivors stay open
 (`tb/pending`), and power, IR drop and the SRAM paths are estimates from the
 typical-only SRAM views.
 
@@ -48,7 +49,9 @@ copies with a late ITER_CYCLES count or a late capture. Releases 1.0 and 1.1
 keep running the locked bench. Release 2.0 is released on fdf1071: the
 release run `signoff run signoff/walvis_dpd_fast.toml --release` on it (run
 r25, `runs/r25_grade_release.rst`) gave SIGNOFF PASS with 31 checks under
-the release bars, record included.
+the release bars, record included. Runs r26 and r27 repeated the whole `make
+signoff` and the release run on 9c999a0, where the open items moved to
+`tb/pending`, with SIGNOFF PASS on all three and the same figures.
 
 ## Release 1.1
 

@@ -30,5 +30,23 @@ log="$build/seq.log"
 echo "seq_tb: $(grep -E ' checks, ' "$log")"
 if grep -q '^BENCH PASS' "$log"; then passed=$((passed + 1)); else failed=$((failed + 1)); cat "$log"; fi
 
+# Mutant 105 (bit 13 of the iteration count held at 0) on a copy of the sequencer: the
+# bench must fail, first on RESULT at the 8,192nd iteration of its count stage.
+rm -rf "$build/seq105" && mkdir -p "$build/seq105/rtl"
+cp rtl/dpd_seq.sv "$build/seq105/rtl/"
+patch -s -d "$build/seq105/rtl" -p1 <tests/unit/control/mutant105.patch
+verilator "${options[@]}" --top-module seq_tb -Mdir "$build/seq105/obj" -o seq_tb \
+  "$build/seq105/rtl/dpd_seq.sv" tests/unit/control/seq_tb.sv \
+  >"$build/seq105.build.log" 2>&1 || { cat "$build/seq105.build.log"; exit 1; }
+log="$build/seq105.log"
+"$build/seq105/obj/seq_tb" >"$log" || true
+first=$(grep -m 1 '^ERROR' "$log" || true)
+echo "seq_tb on mutant 105: ${first:-no error}"
+if grep -q '^BENCH FAIL' "$log" && [[ "$first" == *", iteration 8192" ]]; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1)); echo "mutant 105 not caught at iteration 8192"; tail -n 5 "$log"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

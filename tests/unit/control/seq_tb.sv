@@ -249,7 +249,7 @@ module seq_tb;
               $sformatf("iter_cycles %0d, expected %0d", iter_cycles, finish_cycle - take_cycle));
         check(gram_cycles_last == {16'd0, gram_expected}, "gram_cycles_last wrong");
         check(result == {iterations[15:0], 7'd0, rejected_expected, 3'd0, 1'b1, 2'd0, chain_expected[1:0]},
-              $sformatf("result %h", result));
+              $sformatf("result %h, iteration %0d", result, iterations));
         finish_pending = 1'b0;
       end
       if (take_cycle >= 0 && busy) begin
@@ -430,6 +430,17 @@ module seq_tb;
       check_cleared();
       run_iteration(2000);
     end
+
+    // The iteration count in RESULT[31:16] through every bit and its wrap: after a
+    // reset, 65,537 iterations of the shortest units, RESULT checked after each.
+    set_latencies(1, 1);
+    apply_reset(2);
+    iterations = 0;
+    check_cleared();
+    for (int run = 0; run < 65537; run++)
+      run_iteration(2000);
+    check(result[31:16] == 16'd1, $sformatf("iteration count %0d after 65,537 iterations", result[31:16]));
+    $display("iteration count after 65,537 iterations: %0d", result[31:16]);
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0)

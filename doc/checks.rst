@@ -435,3 +435,23 @@ and all three shifts, which took 108 s on the clean final netlist.
 The clock report's port-register rule and the floorplan check's outline, halo,
 chain and layer rules have no fault of their own. The SLVT share is tried on
 the placed netlist only, although the script also reads a DEF.
+
+Iteration count in the sequencer's unit bench
+---------------------------------------------
+
+Mutant 105 of the sign-off's draw holds bit 29 of RESULT, bit 13 of the
+iteration count, at 0. No reset or write presets the count, so the top-level
+bench would need 8,192 iterations of at least 20,537 core cycles to see it.
+The sequencer's unit bench (``tests/unit/control/seq_tb.sv``, run by ``make
+unit`` and so by CI) drives the sequencer with stand-in units, and its last
+stage runs 65,537 iterations of the shortest units after a reset, checking
+RESULT after each and the count of 1 after the wrap. ``run.sh`` also applies
+``tests/unit/control/mutant105.patch`` to a copy of ``rtl/dpd_seq.sv`` and
+requires the bench to fail there, first at the 8,192nd iteration::
+
+    seq_tb: 34716886 checks, 0 errors
+    seq_tb on mutant 105: ERROR 537669000: result 00000012, iteration 8192
+
+The seven unit runs of the control folder take 20 s on this machine. The
+sign-off's mutant runs use the top-level bench on a flat netlist, which this
+unit bench does not reach, so its draw still counts 105 as a survivor.

@@ -436,22 +436,46 @@ The clock report's port-register rule and the floorplan check's outline, halo,
 chain and layer rules have no fault of their own. The SLVT share is tried on
 the placed netlist only, although the script also reads a DEF.
 
-Iteration count in the sequencer's unit bench
----------------------------------------------
+Mutants 28 and 105 in the control unit benches
+----------------------------------------------
 
-Mutant 105 of the sign-off's draw holds bit 29 of RESULT, bit 13 of the
-iteration count, at 0. No reset or write presets the count, so the top-level
-bench would need 8,192 iterations of at least 20,537 core cycles to see it.
-The sequencer's unit bench (``tests/unit/control/seq_tb.sv``, run by ``make
-unit`` and so by CI) drives the sequencer with stand-in units, and its last
-stage runs 65,537 iterations of the shortest units after a reset, checking
-RESULT after each and the count of 1 after the wrap. ``run.sh`` also applies
-``tests/unit/control/mutant105.patch`` to a copy of ``rtl/dpd_seq.sv`` and
-requires the bench to fail there, first at the 8,192nd iteration::
+Two mutants of the sign-off's draw survive the top-level bench, and
+``tests/unit/control/run.sh`` (run by ``make unit``, and so by CI) catches
+each in a unit bench. The script applies each mutation as a patch to a copy
+of its unit and requires the bench to fail there in the stated way, besides
+passing on the RTL.
+
+Mutant 28 holds ``!start_seen`` at 1 in the start edge detector of the
+crossings. At the top the sequencer reads the start pulse only while idle,
+and the detector's reset state matters only for a request that is still high
+when a core reset ends, which the slave drops in time unless a fabric edge
+falls on a core edge (``make formal-start``). The crossings' unit bench
+(``tests/unit/control/cdc_tb.sv``) drives ``dpd_cdc`` alone, so it can hold a
+request through a core reset as the interface note (section Resets)
+describes the case: a start request still high when the core reset ends must
+be acknowledged and never taken, a readback request still high then must get
+no answer, and the next fresh request must be taken once or answered with
+its word. It runs each case at reset lengths 16 to 23 core cycles and four
+delays, a start request taken before the reset and one raised during it,
+with fabric edges 0.37 ns away from every core edge. On the mutant it fails
+first on six start pulses for one request, which the sequencer at the top
+ignores while busy, and then on the held request taken after the reset::
+
+    cdc_tb: 584 checks, 0 errors, 97 start pulses
+    cdc_tb on mutant 28: 20 errors shown, first: ERROR 70000: first request: 6 start pulses for one request
+    cdc_tb on mutant 28: ERROR 166000: start taken, then reset of 16 (delay 0): request taken again after the reset
+
+Mutant 105 holds bit 29 of RESULT, bit 13 of the iteration count, at 0. No
+reset or write presets the count, so the top-level bench would need 8,192
+iterations of at least 20,537 core cycles to see it. The sequencer's unit
+bench (``tests/unit/control/seq_tb.sv``) drives the sequencer with stand-in
+units, and its last stage runs 65,537 iterations of the shortest units after
+a reset, checking RESULT after each and the count of 1 after the wrap. On
+the mutant it fails first at the 8,192nd iteration::
 
     seq_tb: 34716886 checks, 0 errors
     seq_tb on mutant 105: ERROR 537669000: result 00000012, iteration 8192
 
-The seven unit runs of the control folder take 20 s on this machine. The
-sign-off's mutant runs use the top-level bench on a flat netlist, which this
-unit bench does not reach, so its draw still counts 105 as a survivor.
+The nine runs of the control folder take 20 s on this machine. The sign-off's
+mutant runs use the top-level bench on a flat netlist, which neither unit
+bench reaches, so its draw still counts 28 and 105 as survivors.

@@ -64,9 +64,9 @@ release run (run r27) gave SIGNOFF PASS again with the same figures.
 
 What stays open (``tb/pending``): mutant survivors 28 and 105 of the
 sign-off's draw, as in releases 1.0 and 1.1, since the grade's draw has the
-same six survivors. 105 is caught by the sequencer's unit bench (checks
-notes, section Iteration count in the sequencer's unit bench), which the
-draw does not run.
+same six survivors. Both are caught by the control unit benches (checks
+notes, section Mutants 28 and 105 in the control unit benches; runs r28 and
+r29), which the draw does not run.
 Power, IR drop and the SRAM paths are estimates from the typical-only
 fakeram views.
 
@@ -178,8 +178,8 @@ Known limits
   extraction.
 - Two mutants of the sign-off draw survive: 28, which shows only where a
   fabric edge falls on a core edge, and 105, which needs 8,192 iterations
-  (the sequencer's unit bench has caught it since run r28, at the 8,192nd
-  iteration).
+  (since runs r28 and r29 the control unit benches catch both, outside the
+  draw).
   Mutants 25, 101 and 103 are proved equivalent and 95 is caught by the
   white-box check, but the sign-off's draw counts all six (28 of 30 and 16 of
   20 caught, against bars of 26 and 14).

@@ -38,6 +38,7 @@ r25    1.1 GHz release run, PASS   fdf1071          +9.1   0    +12.6  0        
 r26    whole signoff, 3 PASS       9c999a0          +9.1   0    +12.6  0         0    12,035
 r27    1.1 GHz release run, PASS   9c999a0          +9.1   0    +12.6  0         0    12,035
 r28    unit bench, count wrap      30fc2b5          n/a    n/a  n/a    n/a       n/a  n/a
+r29    unit bench, cdc resets      16100af          n/a    n/a  n/a    n/a       n/a  n/a
 =====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -83,7 +84,9 @@ SIGNOFF PASS on all three configurations with ``signoff.csv`` unchanged
 (``r26_whole_signoff.rst``), and the grade's release run gave SIGNOFF PASS
 with 31 checks (``r27_grade_release.rst``). Run r28 is the sequencer's unit
 bench with its iteration count run through the wrap, and mutant 105 caught
-there at the 8,192nd iteration (``r28_seq_count.rst``).
+there at the 8,192nd iteration (``r28_seq_count.rst``). Run r29 is the
+crossings' unit bench with requests held through a core reset, and mutant 28
+caught there (``r29_cdc_reset.rst``).
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

@@ -91,8 +91,8 @@ c1e4d45 (run r09) gave SIGNOFF PASS under the release bars. Runs r10 and r11
 repeated the whole sign-off with the same figures. The RTL is frozen
 (specification, section RTL freeze), and the outline is die 399.60 x 99.90 um,
 core 395.28 x 95.58 um. Open: two mutant survivors of the sign-off's draw
-(28 and 105), listed in `tb/pending` with their reasons; 105 is caught by
-the sequencer's unit bench, which the draw does not run.
+(28 and 105), listed in `tb/pending` with their reasons; both are caught by
+the control unit benches, which the draw does not run.
 
 ## Targets and results
 

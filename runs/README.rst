@@ -39,6 +39,7 @@ r26    whole signoff, 3 PASS       9c999a0          +9.1   0    +12.6  0        
 r27    1.1 GHz release run, PASS   9c999a0          +9.1   0    +12.6  0         0    12,035
 r28    unit bench, count wrap      30fc2b5          n/a    n/a  n/a    n/a       n/a  n/a
 r29    unit bench, cdc resets      16100af          n/a    n/a  n/a    n/a       n/a  n/a
+r30    whole signoff, 3 PASS       470155f          +9.1   0    +12.6  0         0    12,035
 =====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -63,7 +64,7 @@ build folder, where make found them up to date.
 
 Runs r16 to r18, r20, r21 and r22b are the 1.1 GHz grade (release 2.0),
 whose slacks are at its 0.909 ns period, as are those of runs r24 to
-r27. Run r19 was the
+r27 and r30. Run r19 was the
 whole ``make signoff`` of the three; its row gives release 1.0's figures, and
 release 1.1 passed with run r12's. Its grade run ran out of memory and was
 repeated as run r20. Run r22 repeated the whole ``make signoff`` with
@@ -86,7 +87,9 @@ with 31 checks (``r27_grade_release.rst``). Run r28 is the sequencer's unit
 bench with its iteration count run through the wrap, and mutant 105 caught
 there at the 8,192nd iteration (``r28_seq_count.rst``). Run r29 is the
 crossings' unit bench with requests held through a core reset, and mutant 28
-caught there (``r29_cdc_reset.rst``).
+caught there (``r29_cdc_reset.rst``). Run r30 repeated the whole ``make
+signoff SIGNOFF_ARGS=--record`` on 470155f, with SIGNOFF PASS on all three
+configurations and ``signoff.csv`` unchanged (``r30_whole_signoff.rst``).
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

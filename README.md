@@ -12,8 +12,8 @@ clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 250 MHz. Release 2.0 is a 1.1 GHz grade of the same function in the same
 footprint. Releases 1.0, 1.1 and 2.0 are signed off: the whole `make
 signoff` of run r24 on 2f7c5d8 gave SIGNOFF PASS on each of the three, with
-the own checks passing on all three layouts, and run r26 on 9c999a0 gave the
-same. Two mutant survivors stay open
+the own checks passing on all three layouts, and runs r26 on 9c999a0 and r30
+on 470155f gave the same. Two mutant survivors stay open
 (`tb/pending`), and power, IR drop and the SRAM paths are estimates from the
 typical-only SRAM views.
 

@@ -65,10 +65,10 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 # SCAN PORTS
 # The chains are idle in this mode, but their ends are timed on core_clk with the coefficient
 # budget so that no port is left unconstrained.
-# The layout adds a second delay on fabric_clk and reads this file again after the tree, so these
-# lines add to the port's delays instead of replacing them.
-set_input_delay {*}$core_outside -max 400 -add_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 -add_delay [get_ports {scan_in[*]}]
+# The ten chains that start on the fabric tree take their first flop on fabric_clk, so the paths
+# from their scan_in ports cross clocks and fall under the crossings' set_max_delay below.
+set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -15,6 +15,8 @@ help:
 	@echo "lint           lint the RTL"
 	@echo "ci             what CI runs on every landing"
 	@echo "signoff        full rebuild to GDS and the whole sign-off of releases 1.0, 1.1 and 2.0"
+	@echo "repair         the repair of the step after a rejected RESTART on the routed database"
+	@echo "repair-verify  the finished netlist against the synthesis of the repaired RTL"
 	@echo "eco1           the ECO of release 1.1 on the routed release database"
 	@echo "eco1-signoff   own checks, views and the sign-off of the ECO layout"
 	@echo "fast           the 1.1 GHz grade (release 2.0) to GDS; fast-place stops after placement"
@@ -116,7 +118,7 @@ signoff: release-1.0-checks eco1-checks eco1-model eco1-handoff eco1-margins eco
 	[ $$failed -eq 0 ] || echo "not every configuration is signed off"; \
 	exit $$failed
 
-release-1.0-checks: finish clock-report check-slots checks check-floorplan handoff margins picture
+release-1.0-checks: finish repair-verify clock-report check-slots checks check-floorplan handoff margins picture
 
 signoff-release-1.0: release-1.0-checks
 	$(call signoff_one,$(CONFIG),walvis_dpd)

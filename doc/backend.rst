@@ -18,15 +18,17 @@ route          global route, repair on global routes in both modes,
                detailed route, antenna check, fill, routing fault count,
                extracted timing and parasitics
 eco            hold repair on extracted wires in both modes, routing of the
-               touched nets, fill, slot check, routing fault count
+               touched nets, fill, slot check, routing fault count, netlist
+repair         the repair of the step after a rejected RESTART as a
+               function ECO on the routed database (section Repair stage)
 finish         final DEF, netlist without physical cells, SPEF with the
                platform's via resistance, GDS merge, layout picture
 clock-report   clock figures on the final layout at SS, TT and FF in both
                modes, with the slew and port-register checks
 =============  ==============================================================
 
-The targets are ``make cts``, ``make route``, ``make eco``, ``make finish``
-and ``make clock-report``. The finished views are written to ``build/flow/final``, where
+The targets are ``make cts``, ``make route``, ``make eco``, ``make repair``,
+``make finish`` and ``make clock-report``. The finished views are written to ``build/flow/final``, where
 the sign-off configuration reads the DEF and the GDS.
 
 Clock plan
@@ -215,6 +217,29 @@ therefore part of the change, and a change to a register that is not named and
 shows only under such a rare condition would pass the script. The sign-off's
 equivalence check of the ECO's final netlist against the new netlist is the
 proof that covers it.
+
+Repair stage
+------------
+
+The repair of the step after a rejected RESTART (Walvis-DPD design review,
+finding P1) changes the logic of the chains' four valid bits and nothing
+else. Each flow synthesizes and lays out its RTL as released, which a copy
+of the RTL with ``repair/released.patch`` gives (the patch takes the repair
+back out), so that placement is that of the released layouts, and the repair
+stage
+(``make repair``) brings the repair into the routed database with the
+machinery of the functional ECO above. The repaired RTL is synthesized on its
+own (``build/flow/repair/synth``), ``scripts/eco_patch.py`` proves that only
+``u_solver.set_valid*`` change against the routed netlist of the hold ECO
+and writes their logic, and ``flow/function_eco.tcl`` adds it, routes the
+touched nets and writes ``build/flow/repair``, from which the finish stage
+reads. No released cell moves. ``make repair-verify`` compares the finished
+netlist with the repaired synthesis, every register's data by simulation and
+the valid bits by proof. The ECO of release 1.1 then starts from the repaired
+database of release 1.0, and the grade's flow runs the same stage on its own
+layout. A new layout of the repaired RTL was tried first (run r32): its
+synthesis differs throughout, and the layouts missed setup on the global
+routes by 37.8 ps (release 1.0) and 180.1 ps (grade) after repair.
 
 Clock report
 ------------

@@ -12,7 +12,8 @@ G5 from the review of the 1.1 GHz grade's plan, which was read against the
 requirements, the release 1.1 margins and the kit's Liberty files. G6 and G7
 are two faults of the locked testbench that the grade's sign-off (run r22b)
 and a probe of it found; they are fixed in the grade's copy of the bench
-only, and releases 1.0 and 1.1 keep running the locked bench.
+only. P1 is a fault of releases 1.0, 1.1 and 2.0 against the rule of S1,
+found after their release and mended in all three.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +281,17 @@ only, and releases 1.0 and 1.1 keep running the locked bench.
        patch and fails without it at 1.0 and 5.0, 1.0 and 6.0, and 0.909 and
        5.454 ns; an RTL copy that arms 6 cycles late fails at the cut START);
        tests/unit/arm
+   * - P1
+     - After a rejected RESTART the unit set is streamed, but the chain keeps
+       its old set valid, so its next iteration without RESTART steps from a
+       set that the actuator no longer holds. The step, measured around the
+       unit set, then corrects about twice as much as it should.
+     - high
+     - A step rejected after starting from the unit set clears the chain's
+       valid bit, so a chain's next iteration always starts from the set last
+       streamed to it, in the RTL, the model, the interface note (section
+       Coefficient stream) and the specification (sections Solver memories
+       and Solve) of all three releases.
+     - bench run singular, case ``restart`` (a converged chain and a chain
+       without a valid set), which fails on the RTL before the mend (run r31);
+       sign-off of all three configurations (run r34)

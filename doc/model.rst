@@ -36,10 +36,12 @@ has 12,176 operations. A solve stops at the first pivot that is not accepted,
 so its list ends with the operations that formed that pivot.
 
 The state carried between iterations holds the four coefficient sets, their
-valid bits and the number of iterations since reset. A rejected step leaves
-the set and its valid bit unchanged and streams the set that the iteration
-started from. That is the stored set, or ``(1, 0, ..., 0)`` for a set that is
-not valid or an iteration started with RESTART.
+valid bits and the number of iterations since reset. A rejected step streams
+the set that the iteration started from: the stored set, or
+``(1, 0, ..., 0)`` for a set that is not valid or an iteration started with
+RESTART. It leaves the stored set unchanged, and clears the valid bit when it
+started from ``(1, 0, ..., 0)``, so that the chain's next iteration starts
+from the set last streamed to it.
 
 Running
 -------
@@ -123,14 +125,21 @@ case            iterations
                 second pivot is zero and the step is rejected, then the same
                 chain with workload stimulus and an accepted step, a step
                 rejected by a NaN STEP after every pivot was accepted (with
-                RESTART, so ``(1, 0, ..., 0)`` is streamed and the stored set
-                kept), and an accepted step from the kept set
+                RESTART, so ``(1, 0, ..., 0)`` is streamed and the valid bit
+                cleared), and an accepted step from ``(1, 0, ..., 0)``
 ``short``       two iterations of chain 0 with a 32-bin mask
 ``rounding``    constant samples (bin 0 only) with ``|x|^2`` three below the
                 midpoint of the m1 rounding and ``g*y`` one above the midpoint
                 of the gy rounding, then two iterations of chain 1 on the same
                 samples with STEP 655,360 and -655,360, so that the third
                 iteration streams the rounding error of the second
+``restart``     16 tones on bins 250 to 255 and 0 to 9 at a peak of 0.55,
+                the amplifier ``z - 0.25 z|z|^2 + 0.03 z|z|^4`` driven by the
+                set last streamed to the chain, 128-bin mask, DAMPING 1e-4:
+                chain 2 takes two accepted steps, chain 3 (no valid set) a
+                RESTART rejected by DAMPING -1e9, chain 2 a RESTART rejected
+                the same way, then chains 3 and 2 each an iteration without
+                RESTART, which starts from ``(1, 0, ..., 0)``
 ==============  ==========================================================
 
 The generator prints the error power of each iteration over the kept bins,

@@ -112,7 +112,7 @@ diff -ruN a/model/walvis/iteration.py b/model/walvis/iteration.py
  def run_iteration(settings, ref, fb, state):
      mask = settings['mask']
      gain = (signed(settings['gain_re'], 16), signed(settings['gain_im'], 16))
-@@ -66,4 +70,5 @@
+@@ -69,4 +73,5 @@
          error_slots=error, bases=bases, bank_words=bank_words(bases), error_words=error_words(error),
          G=G, r=r, G_fp=G_fp, r_fp=r_fp, solver_words=gram_fp32(G, r),
          w_old=w_old, solve=solution, rejected=solution['rejected'],

@@ -81,6 +81,16 @@ if {$violations > 0} { stop "$violations routing violations, see $flow_dir/$stag
 check_constrained $stage
 save_stage $stage
 
+# The netlist of the routed database, which the repair stage's patch is written against. Taps,
+# decaps and fillers hold no logic and stay out of it, as in the finished netlist.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $flow_dir/$stage/walvis_dpd.v
+
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 write_spef $flow_dir/$stage/walvis_dpd.spef

@@ -7,8 +7,10 @@ file mkdir $final
 read_lef $tech_lef
 foreach file $cell_lefs { read_lef $file }
 foreach file $macro_lefs { read_lef $file }
-read_def $flow_dir/eco/walvis_dpd.def
-file copy -force $flow_dir/eco/walvis_dpd.def $final/walvis_dpd.def
+# The routed database comes from the repair stage, or from the ECO stage of release 1.1.
+set from [expr {[info exists env(FINISH_FROM)] ? $env(FINISH_FROM) : "repair"}]
+read_def $flow_dir/$from/walvis_dpd.def
+file copy -force $flow_dir/$from/walvis_dpd.def $final/walvis_dpd.def
 
 # NETLIST
 # Taps, decaps and fillers hold no logic and stay out of the netlist.

@@ -1,5 +1,6 @@
 source flow/load.tcl
-set stage eco
+# The ECO of release 1.1 writes the routed release's stage; the repair stage writes its own.
+set stage [expr {[info exists env(ECO_STAGE)] ? $env(ECO_STAGE) : "eco"}]
 file mkdir $flow_dir/$stage
 foreach name {ECO_START ECO_START_SPEF ECO_START_CHAINS ECO_PATCH} {
   if {![info exists env($name)] || ![file exists $env($name)]} { stop "$name names no file" }

@@ -198,7 +198,7 @@ def singular():
     assert not result['rejected']
 
     # A NaN step rejects the step after every pivot was accepted. With RESTART
-    # the set (1, 0, ..., 0) is streamed and the stored set is kept.
+    # the set (1, 0, ..., 0) is streamed, and the chain's next step starts from it.
     config = settings(IN_BAND, 2.0 ** -20, 0.75, pa.loop_gain(), 1, 1)
     config['step'] = fp32.NAN
     result = case.closed_loop(config, pa, reference(rng))
@@ -244,6 +244,34 @@ def rounding():
     case.write()
 
 
+def restart():
+    # A rejected RESTART on a chain with a converged set, and on a chain with none, each
+    # followed by an iteration without RESTART. The feedback of every iteration is taken
+    # through the set last streamed to its chain, as the actuator holds it.
+    case = Case('restart')
+    rng = np.random.default_rng(1006)
+    spectrum = np.zeros(SAMPLES, dtype=complex)
+    for k in list(range(250, 256)) + list(range(0, 10)):
+        spectrum[k] = np.exp(2j * np.pi * rng.uniform())
+    tones = np.fft.ifft(spectrum)
+    x = quantize(0.55 * tones / np.max(np.abs(tones)))
+    mask = sum(1 << k for k in list(range(194, 256)) + list(range(0, 66)))
+    streamed = {chain: [(1 << 16, 0)] + [(0, 0)] * 23 for chain in range(4)}
+
+    def amplifier(z):
+        return z - 0.25 * z * np.abs(z) ** 2 + 0.03 * z * np.abs(z) ** 4
+
+    for chain, restart, damping in ((2, 1, 1e-4), (2, 0, 1e-4), (3, 1, -1e9), (2, 1, -1e9), (3, 0, 1e-4),
+                                    (2, 0, 1e-4)):
+        coefficients = [(i + 1j * q) / 65536 for i, q in streamed[chain]]
+        z = sum(c * phi for c, phi in zip(coefficients, basis_signals(to_complex(x))))
+        y = quantize(amplifier(z))
+        result = case.run(settings(mask, damping, 1.0, (0x4000, 0), chain, restart), x, y)
+        assert result['rejected'] == (damping < 0)
+        streamed[chain] = result['coefficients']
+    case.write()
+
+
 def main():
     global output_folder
     parser = argparse.ArgumentParser()
@@ -255,6 +283,7 @@ def main():
     singular()
     short()
     rounding()
+    restart()
 
 
 if __name__ == '__main__':

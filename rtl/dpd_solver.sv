@@ -33,7 +33,7 @@ module dpd_solver (
   localparam logic [1:0] STATE_STREAM = 2'd3;
 
   logic [1:0] state;
-  logic [3:0] set_valid;             // coefficient set of each chain holds a solution
+  logic [3:0] set_valid;             // the chain's last streamed set is its stored set, else the unit set
   logic       use_old;
 
   // READ DATA
@@ -172,6 +172,8 @@ module dpd_solver (
             restore_step <= '0;
             if (!solve_rejected) begin
               set_valid[chain] <= 1'b1;
+            end else if (!use_old) begin
+              set_valid[chain] <= 1'b0;
             end
             state <= (update_rejected && !pivot_rejected) ? STATE_RESTORE : STATE_STREAM;
           end

@@ -2,7 +2,7 @@ include = "signoff/walvis_dpd.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/walvis_dpd.v"
+synth = "build/flow/repair/synth/walvis_dpd.v"
 def = "build/flow/final/walvis_dpd.def"
 gds = "build/flow/final/walvis_dpd.gds"
 

@@ -3,7 +3,7 @@ name = "walvis_dpd_fast"
 design = "build/fast/design.json"
 
 [files]
-synth = "build/fast/flow/synth/walvis_dpd.v"
+synth = "build/fast/flow/repair/synth/walvis_dpd.v"
 def = "build/fast/flow/final/walvis_dpd.def"
 gds = "build/fast/flow/final/walvis_dpd.gds"
 

@@ -173,6 +173,7 @@ module walvis_tb;
   logic [31:0] vectors [0:VECTOR_WORDS-1];
   int block_count;
   string case_name;
+  string rejection_cases [2] = '{"singular", "restart"};
 
   task automatic load_case(string name);
     for (int i = 0; i < VECTOR_WORDS; i++) begin
@@ -1216,11 +1217,16 @@ module walvis_tb;
     fb_lag = 0;
   endtask
 
+  // Rejected steps: the singular case, then a rejected RESTART on a chain with a converged set
+  // and on a chain with none, each followed by an iteration without RESTART, which must start
+  // from the set last streamed to its chain.
   task automatic test_singular();
-    load_case("singular");
-    for (int block = 0; block < block_count; block++) begin
-      select_block(block);
-      run_plan(1'b1, plan_restart, 1'b1);
+    foreach (rejection_cases[n]) begin
+      load_case(rejection_cases[n]);
+      for (int block = 0; block < block_count; block++) begin
+        select_block(block);
+        run_plan(1'b1, plan_restart, 1'b1);
+      end
     end
   endtask
 
@@ -2078,7 +2084,7 @@ module walvis_tb;
       "workload": budget = 8;
       "masks": budget = 6;
       "saturation": budget = 8;
-      "singular": budget = 6;
+      "singular": budget = 13;
       "ahb": budget = 4;
       "core_reset": budget = 7;
       "fabric_reset": budget = 4;

@@ -55,9 +55,12 @@ def run_iteration(settings, ref, fb, state):
 
     # STATE UPDATE
     new_state = dict(w=[list(s) for s in state['w']], valid=list(state['valid']), iterations=state['iterations'] + 1)
+    # The set that a chain's next step starts from is the set last streamed to it.
     if not solution['rejected']:
         new_state['w'][chain] = solution['w_new']
         new_state['valid'][chain] = True
+    elif restart or not state['valid'][chain]:
+        new_state['valid'][chain] = False
 
     return dict(
         x=x, y=y, capture_words=capture_words, e=e, signals=signals,

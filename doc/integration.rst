@@ -244,8 +244,8 @@ scan setup, crossing to fabric_clk   1190.7 / 831.0     1150.9 / 883.9     1128.
 
 Every judged figure agrees within 1.1 ps. Before the read-back took the SDC's
 derate on the cell's delays, the view's clock-to-output came out 5% short of
-the layout's (495.1 against 519.4 ps at TT for ``coef_i[4]``), which is how we
-found that the model's output arcs carry no derate.
+the layout's (495.1 against 519.4 ps at TT for ``coef_i[4]``), which showed
+that the model's output arcs carry no derate.
 
 The crossing row is the first stage of the ten scan chains that start on the
 fabric tree. The functional SDC times ``scan_in`` on ``core_clk`` only, so

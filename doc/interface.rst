@@ -41,6 +41,13 @@ scan_in            in     16     scan_clk    scan chain inputs
 scan_out           out    16     scan_clk    scan chain outputs                           see below
 =================  =====  =====  ==========  ===========================================  ========================
 
+Both clocks run at their rated frequencies (core_clk 1.0 GHz, or 1.1 GHz in
+release 2.0, and fabric_clk 250 MHz), with any phase between them. The timing
+was closed for a duty cycle of 50% on both clocks, the SDC's waveforms. In
+functional mode every register and clock gate acts on the rising edge, so a
+duty cycle off 50% changes no setup or hold path, only the high and low pulse
+widths, which were not checked at other duty cycles.
+
 Inputs are sampled on the rising edge of their clock, and outputs change just
 after it. ``scan_clk`` is the tester's clock, which drives both clock ports in
 shift mode (Walvis-DPD integration notes, section Test). ``coef_i`` and
@@ -49,14 +56,16 @@ unknown from power-up to the first transfer and are meaningful only while
 ``coef_valid`` is 1. ``scan_out`` is tied to 0 in the RTL, because the chains
 are stitched in the layout. In the netlist it carries the last flop of its
 chain and toggles in functional mode, so the SoC ignores it there.
+``ahb_hrdata`` changes only for a read, and ``coef_index`` only in a
+coefficient stream.
 
 Capture streams
 ---------------
 
 The capture streams have no ready. A sample whose valid is high is taken when
 capture is armed and needs it, and is dropped otherwise. Capture is armed by an
-accepted start, no later than 8 core_clk cycles after the fabric_clk edge that
-ends the START data phase, and stays armed until each stream has given 256
+accepted start, after the fabric_clk edge that ends the START data phase and
+no later than 8 core_clk cycles after it, and stays armed until each stream has given 256
 samples. The pairing rule is in the specification (section Capture): x[0] is
 the first valid reference sample after arming, and y[0] the first valid
 feedback sample in or after that cycle. A stream that lags, however far,
@@ -75,11 +84,10 @@ stays busy until coefficient 23 has been transferred.
 The set streamed is the new one if the step was accepted. If it was rejected
 (STATUS.REJECTED, see below), the set streamed is the chain's stored one, or
 the unit set (1, 0, ..., 0) when the chain had no valid set or the START asked
-for RESTART (``u_solver.from_memory``). A rejected step never changes the
-chain's stored set or its valid bit, so after a rejected RESTART the actuator
-holds the unit set while the next iteration without RESTART starts from the
-stored one. In the unit set coefficient 0 has ``coef_i`` = 65,536 (1.0) and
-every other part is 0.
+for RESTART (``u_solver.from_memory``). The chain's next iteration without
+RESTART starts from the set last streamed to it: a rejected step that started
+from the unit set clears the chain's valid bit. In the unit set coefficient 0
+has ``coef_i`` = 65,536 (1.0) and every other part is 0.
 
 Registers
 ---------
@@ -96,7 +104,7 @@ ERROR response and change nothing.
 address   name         access  reset         reset by   bits
 ========  ===========  ======  ============  =========  ===================================================
 0x000     ID           R       0x5744_0002   constant   block identifier (release 1.0: 0x5744_0001)
-0x004     CONTROL      W       0             none       0: START, 1: RESTART (reads give 0)
+0x004     CONTROL      W       0             none       0: START, 1: RESTART, 31:2 ignored (reads give 0)
 0x008     STATUS       R       0x0000_0002   see below  0: BUSY, 1: CORE_READY, 2: REJECTED, 31:3 read 0
 0x00C     CHAIN        RW      0             fabric     1:0: transmit chain of the next iteration, 31:2 read 0
 0x010     DAMPING      RW      0x0000_0000   fabric     damping lambda, FP32
@@ -106,7 +114,7 @@ address   name         access  reset         reset by   bits
 0x100+8c  COEF_I[c]    R (rb)  0             core       I of shadow entry c, sign-extended from bit 17
 0x104+8c  COEF_Q[c]    R (rb)  0             core       Q of shadow entry c, sign-extended from bit 17
 0x1C0     RESULT       R (rb)  0             core       see below
-0x1C4     ITER_CYCLES  R (rb)  0             core       iteration_cycles of the last iteration
+0x1C4     ITER_CYCLES  R (rb)  0             core       core_clk cycles of the last iteration (below)
 0x1C8     GRAM_CYCLES  R (rb)  0             core       15:0: gram_cycles of the last iteration, 31:16 read 0
 ========  ===========  ======  ============  =========  ===================================================
 
@@ -127,8 +135,14 @@ bits   contents
 31:16  iterations completed, counting modulo 65,536
 =====  ==============================================================
 
-The other bits read 0. Shadow entry c holds coefficient c of the last stream
-and is replaced when that coefficient is transferred.
+The other bits read 0. RESULT is loaded in the cycle after the transfer of
+coefficient 23, and ITER_CYCLES and GRAM_CYCLES are loaded with RESULT. Shadow
+entry c holds coefficient c of the last stream and is replaced when that
+coefficient is transferred.
+
+ITER_CYCLES is 2 less than the core_clk cycles from the first core_clk edge
+after the START data phase to the transfer of coefficient 23, both included,
+or 3 less when the start synchronizer resolves late.
 
 Saturation count
 ~~~~~~~~~~~~~~~~
@@ -160,8 +174,8 @@ port, so the stream's re-reads after back-pressure are not counted again
 (``u_solver.u_stream.clamped_parts``). The count describes the set that was
 streamed: the new set after an accepted step, the stored set after a rejected
 step, and the unit set (count 0) after RESTART or when the chain has no valid
-set. RESULT, with its count, is loaded in the cycle after the transfer of
-coefficient 23, so CLAMPED is settled when STATUS.BUSY reads 0, like REJECTED,
+set. CLAMPED is loaded with RESULT, so it is settled when STATUS.BUSY reads 0,
+like REJECTED,
 and keeps its value through the next iteration until that iteration's
 coefficient 23 is transferred. A core reset clears it. Release 1.0 reads 0 in
 bits 14:9, and the ID tells the two apart.
@@ -180,12 +194,15 @@ STATUS
 - BUSY is the start request, or its synchronized acknowledge, or the
   synchronized core busy (``u_ahb.busy``). It reads 1 from the transfer after
   an accepted START until the iteration has ended and the handshake has
-  completed. A fabric reset clears the request but not the synchronized core
+  completed. BUSY reads 0 from at most four fabric_clk cycles after the
+  transfer of coefficient 23. A fabric reset clears the request but not the synchronized core
   busy, so BUSY reads 1 from the first transfer after a fabric reset while an
   iteration runs.
 - CORE_READY is the synchronized state of the core. It reads 0 from at most
   three fabric_clk cycles after a core reset begins, and rises at most three
-  fabric_clk cycles after the reset ends.
+  fabric_clk cycles after the reset ends. A core reset begins at the first
+  core_clk edge that samples ``core_rst_n`` low and ends at the first that
+  samples it high.
 - REJECTED is the outcome of the latest solve: 1 when it rejected its step. The
   core sets it when the solve ends, at least 31 core_clk cycles before it drops
   busy, and both cross through synchronizers of the same length, so REJECTED is
@@ -234,6 +251,9 @@ ERROR takes two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then
 state before them. The slave takes the next address phase in the second
 cycle, so a master that wants to cancel its next transfer drives IDLE there.
 
+Every other read and write, the ignored writes included, completes without a
+wait state.
+
 Resets
 ------
 
@@ -255,7 +275,7 @@ fabric_rst_n  4 fabric_clk     returns the settings registers and the slave to r
 ============  ===============  ================================================================
 
 A core reset alone of at least 16 core_clk cycles is seen by the fabric side,
-so a readback in flight ends with ERROR. A start request that is still high
+so a readback that is still waiting when CORE_READY falls ends with ERROR. A start request that is still high
 when a core reset ends is acknowledged and never taken, and a readback request
 that is still high then gets no answer (the slave has ended it with ERROR).
 The synchronizers of core busy, core ready and REJECTED are not reset, so that

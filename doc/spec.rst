@@ -248,7 +248,9 @@ words      contents
 
 The four coefficient sets live across iterations. Each has a valid bit, which
 a core reset clears. An iteration whose chain set is not valid, or that was
-started with RESTART, starts from ``w = (1, 0, ..., 0)``.
+started with RESTART, starts from ``w = (1, 0, ..., 0)``. A chain's next
+iteration without RESTART starts from the set last streamed to that chain
+(section Solve).
 
 FP32 arithmetic
 ---------------
@@ -258,8 +260,8 @@ rounding to nearest even. Either the product or the addend can be negated.
 A multiply is ``fma(a, b, +0)``. Every operation follows these rules:
 
 - a subnormal operand is read as zero;
-- a result whose rounded magnitude is below ``2**-126`` is +0, and every zero
-  result is +0;
+- a result whose magnitude, rounded to 24 bits with an unbounded exponent, is
+  below ``2**-126`` is +0, and every zero result is +0;
 - a result that overflows is an infinity of its sign;
 - infinity times zero, and the sum of opposite infinities, give the quiet NaN
   0x7FC00000, and so does any operation with a NaN operand.
@@ -337,9 +339,11 @@ y[i], delta[i] and w'[i]. Each term takes four issue slots of its thread in
 the order of the two chains above. The tasks are dealt out in the order PV(0),
 then for each column j: Q(j+1), Q(j+2), Z(j), Q(j+3), PV(j+1), Q(j+4) to
 Q(23), and at the end B(23) down to B(0). A slot whose operand is not yet
-written waits five cycles and is tried again, so the timing does not depend on
-the data. The solve takes 12,769 cycles from its start to the first
-coefficient (solver unit test, tests/unit/solver).
+written waits five cycles and is tried again, so the timing of an accepted
+solve does not depend on the data. An accepted solve takes 12,769 cycles from
+its start to the first coefficient (solver unit test, tests/unit/solver). A
+refused pivot ends the solve at that pivot, and a non-finite new part adds 50
+cycles to restore the set.
 
 During the solve L[i][j] replaces G[j][i], the diagonal word becomes
 {rd[j], d[j]}, z replaces r, and v, delta and a backup of the old set use the
@@ -351,9 +355,11 @@ iteration.
 A pivot is accepted when it is positive, finite and has an exponent field
 from 1 to 252. If a pivot is not accepted, or a new coefficient part is not
 finite, the step is rejected: the chain's set keeps its old value, the old
-values are streamed, and the rejection is reported in STATUS. A rejected step
-leaves the valid bit as it was. An accepted step writes w' to the chain's set
-and marks it valid.
+values (the w that the step started from) are streamed, and the rejection is
+reported in STATUS. A rejected step that started from the chain's valid set
+leaves its valid bit set; one that started from ``w = (1, 0, ..., 0)`` clears
+it, so the next iteration starts from the set streamed. An accepted step
+writes w' to the chain's set and marks it valid.
 
 Coefficient stream
 ------------------
@@ -413,14 +419,18 @@ raises done.
 Cycle figures
 -------------
 
-``iteration_cycles`` counts core_clk cycles from the cycle in which the
-synchronized start reaches ``u_seq`` to the cycle of the transfer of
-coefficient 23, both included. ``gram_cycles`` counts from the first product
-that enters any lane accumulator to the last, both included, and may not
-exceed 41,500 / LANES. Both are kept in core registers for readback. The
-testbench prints both from the workload run, with ``iteration_cycles`` taken
-from the ports (which adds the start synchronization to the internal count)
-and ``gram_cycles`` read back.
+``iteration_cycles`` counts core_clk cycles from the first core_clk edge after
+the end of the START data phase to the transfer of coefficient 23, both
+included, at the ports. The testbench prints the largest of the workload run's
+six iterations, which is the figure that the limit of 36,000 and the results
+tables give: 33,272 at the bench's clocks, with each fabric_clk edge 0.13
+core_clk periods before a core_clk edge (run r31). ITER_CYCLES counts from the
+cycle in which the synchronized start reaches ``u_seq`` to the same transfer,
+both included, which is 2 cycles less, or 3 less when the start synchronizer
+resolves late (33,270 in that run). ``gram_cycles`` counts from the first
+product that enters any lane accumulator to the last, both included, and may
+not exceed 41,500 / LANES; GRAM_CYCLES holds it, and the testbench prints it
+as read back.
 
 Size
 ----
@@ -560,12 +570,14 @@ simulation without cell delays, so glitch power is left out.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0dde0af``, the last commit that changed
-``rtl/``. The first full pass (runs r03 and r04) asked for no RTL change:
-its failures lie in the layout scripts, the constraints and the sign-off
-configuration. From the freeze on, a change to ``rtl/`` needs a reason from a
-sign-off report, a review finding or a failing test, and it is named in the
-commit that makes it. Coverage and mutants run in CI on every landing.
+The RTL was frozen for release 1.0 at commit ``0dde0af``. The first full
+pass (runs r03 and r04) asked for no RTL change: its failures lie in the
+layout scripts, the constraints and the sign-off configuration. From the
+freeze on, a change to ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, and it is named in the commit that makes
+it. The one change since is the repair of the step after a rejected RESTART
+(Walvis-DPD design review, finding P1), which releases 1.0.1, 1.1.1 and 2.0.1
+carry. Coverage and mutants run in CI on every landing.
 
 The outline that 52% utilization of the scan-inserted netlist gives
 (Walvis-DPD layout flow, section Outline) is fixed with the RTL:

@@ -9,10 +9,10 @@ integration needs beyond the Walvis-DPD interface note.
 Hand-off views
 --------------
 
-``make handoff`` writes the release 1.1 views into ``build/handoff_1.1/`` from
-the ECO layout of ``build/eco1/flow``, with the same file names, and the
-release 1.0 views into ``build/handoff/`` from the
-routed database of ``build/flow/eco`` (after the hold ECO) and the finished views of
+``make handoff`` writes the release 1.1.1 views into ``build/handoff_1.1/``
+from the ECO layout of ``build/eco1/flow``, with the same file names, and the
+release 1.0.1 views into ``build/handoff/`` from the routed database of
+``build/flow/repair`` (after the repair stage) and the finished views of
 ``build/flow/final``. It depends on ``make finish``, reruns a view only when
 the content of its inputs changes, and ends with the read-back and the check
 below.

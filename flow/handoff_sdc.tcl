@@ -28,7 +28,7 @@ foreach corner $corners {
 }
 
 # ROUTED DESIGN
-read_db $flow_dir/eco/walvis_dpd.odb
+read_db $env(ROUTED_DB)
 read_spef $views_dir/walvis_dpd_TT.spef
 
 # CONSTRAINTS

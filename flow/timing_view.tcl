@@ -10,7 +10,7 @@ foreach file [kit_liberty $corner $flavors] { read_liberty $file }
 foreach file $macro_libs { read_liberty $file }
 
 # ROUTED DESIGN
-read_db $flow_dir/eco/walvis_dpd.odb
+read_db $env(ROUTED_DB)
 read_sdc $views_dir/walvis_dpd_views.sdc
 read_spef $views_dir/walvis_dpd_$corner.spef
 

@@ -314,7 +314,7 @@ fault                           damaged input                                 ch
 ==============================  ============================================  =========================  ============================================
 eco_changed_register_unnamed    ``Makefile.eco``, ``u_seq.result*`` left out  ``make eco1-patch-check``  ``changes but its register is not named``
                                 of the registers that the change rewrites
-eco_flop_unstitched             ECO final netlist, SI of                      scan trace                 ``chain 13``
+eco_flop_unstitched             ECO final netlist, SI of                      scan trace                 ``chain 0: ends at net``
                                 ``clamped_parts[0]`` tied low
 eco_slot_moved                  ECO final DEF, the first slot register        slot check                 ``scripted registers more than 1.0 um from
                                 moved 2 um                                                               their slots``

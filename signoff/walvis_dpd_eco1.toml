@@ -156,7 +156,7 @@ needs = ["build/eco1/flow/synth/*", "build/flow/final/walvis_dpd.v", "build/flow
 name = "eco_flop_unstitched"
 build = "python3 tests/faults/damage.py eco_flop_unstitched --flow build/eco1/flow"
 command = "python3 scripts/scan_chains.py build/eco1/flow/final/walvis_dpd.v --record build/eco1/flow/scan_stitch/chains.tsv --out build/eco1/flow/final"
-says = "chain 13"
+says = "chain 0: ends at net"
 needs = ["build/eco1/flow/final/walvis_dpd.v", "build/eco1/flow/scan_stitch/chains.tsv"]
 
 [[fault]]

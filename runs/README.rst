@@ -40,15 +40,20 @@ r27    1.1 GHz release run, PASS   9c999a0          +9.1   0    +12.6  0        
 r28    unit bench, count wrap      30fc2b5          n/a    n/a  n/a    n/a       n/a  n/a
 r29    unit bench, cdc resets      16100af          n/a    n/a  n/a    n/a       n/a  n/a
 r30    whole signoff, 3 PASS       470155f          +9.1   0    +12.6  0         0    12,035
+r31    bench, restart case         d008330          n/a    n/a  n/a    n/a       n/a  n/a
+r32    global route, stopped       f48df0a          -37.8  n/r  -1.7   n/r       n/r  n/r
+r33    repair stage, 3 layouts     d008330          +17.5  n/r  +10.5  0         0    n/r
+r34    whole signoff, 2 PASS       9ebf059          +22.5  0    +8.0   0         0    12,109
+r35    whole signoff, 2 PASS       fbcb31d          +22.5  0    +8.0   0         0    12,109
+r36    ECO sign-off, PASS          dedd43a          +7.1   0    +7.9   0         0    12,125
 =====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
 hold is the worst of both modes and every corner, and WNS is the worst setup
 at SS in functional mode. ``signoff.csv`` is written by the sign-off command
-(``make signoff SIGNOFF_ARGS=--record``), last in run r24, and holds the
-figures of release 1.0, which equal those of runs r06, r08 and r11, those of
-the ECO (``walvis_dpd_eco1``), which equal run r12's, and those of the grade
-(``walvis_dpd_fast``).
+(``make signoff SIGNOFF_ARGS=--record``), last in run r34, and holds the
+figures of releases 1.0.1 (``walvis_dpd``), 1.1.1 (``walvis_dpd_eco1``) and
+2.0.1 (``walvis_dpd_fast``).
 
 Run r10 was ``make signoff`` from a clean worktree of b4204b6, the commit
 after the release that holds the make recipe fix and the review table. It
@@ -90,6 +95,27 @@ crossings' unit bench with requests held through a core reset, and mutant 28
 caught there (``r29_cdc_reset.rst``). Run r30 repeated the whole ``make
 signoff SIGNOFF_ARGS=--record`` on 470155f, with SIGNOFF PASS on all three
 configurations and ``signoff.csv`` unchanged (``r30_whole_signoff.rst``).
+
+Run r31 is the top-level bench with the ``restart`` case, passing on the
+repaired RTL and failing on the solver as released
+(``r31_restart_bench.rst``). Run r32 laid out the repaired RTL anew: both
+layouts stopped on the global routes, release 1.0's at -37.8 ps of setup
+after repair (its row) and the grade's at -180.1 ps, and copies of f48df0a
+told the SDC change and the RTL change apart (``r32_new_layouts.rst``). Run
+r33 is the repair stage on the three layouts; its row gives release 1.0.1's
+slack on the router's extraction at SS (``r33_repair_layouts.rst``). Run r34
+is the whole ``make signoff SIGNOFF_ARGS=--record`` on 9ebf059: SIGNOFF PASS
+on releases 1.0.1 and 2.0.1 (its row gives release 1.0.1's figures), and a
+failed gate-level simulation of release 1.1.1's synthesis, which an inner
+make had written again from the RTL as released (``r34_whole_signoff.rst``).
+Run r35 repeated it on fbcb31d, which mends that rule: SIGNOFF PASS on
+releases 1.0.1 (its row) and 2.0.1, and release 1.1.1 failed only the
+planted fault whose expected message named the chain of the old layouts
+(``r35_whole_signoff.rst``). Run r36 is ``make eco1-signoff
+SIGNOFF_ARGS=--record`` on dedd43a, which changes that message: SIGNOFF PASS
+on release 1.1.1 (its row, ``r36_eco1_signoff.rst``). ``signoff.csv`` holds
+release 1.0.1's and 2.0.1's figures from run r35 and release 1.1.1's from
+run r36.
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

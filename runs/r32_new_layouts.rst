@@ -30,8 +30,9 @@ f48df0a with the repaired RTL          68,849 cells         setup -41.1, hold +5
 f48df0a with the new functional SDC    69,516 cells         setup +13.5, hold +12.1 ps
 =====================================  ===================  ==========================
 
-The SDC change leaves the netlist as it was and closes, and the committed
-copy went on through detailed routing in 115 s. The repaired RTL's synthesis
+The SDC change leaves the netlist and the placed DEF as they were (both
+copies placed the DEF with SHA-256 ``f2e2efd1fd5d...``) and closes, and the
+copy with the new SDC went on through detailed routing in 115 s. The repaired RTL's synthesis
 differs in 1,875 instance names and 667 cells from the released one, for a
 change of the logic of four flops, and its placement no longer meets the
 routing stage's rule. So the repair is brought into the released layouts by

@@ -179,14 +179,15 @@ Functional ECO of release 1.1
 -----------------------------
 
 Release 1.1 adds the saturation count to the routed layout of release 1.0 as
-an ECO, so the released RTL, constraints and flow stay untouched and ``make``
-still rebuilds release 1.0 (``Makefile.eco``, ``make eco1``). The steps are:
+an ECO (``Makefile.eco``, ``make eco1``). Since the repair stage below, it
+starts from the repaired database of release 1.0.1 and gives release 1.1.1.
+The steps are:
 
 1. The patches in ``eco/`` (RTL, model, testbench) are applied to a copy of
-   the frozen tree in ``build/eco1/tree``, and its RTL is synthesized with the
+   the tree in ``build/eco1/tree``, and its RTL is synthesized with the
    release's script into ``build/eco1/flow/synth``.
 2. ``scripts/eco_patch.py`` compares the release's final netlist with the new
-   netlist. Registers keep their names, so each netlist is cut at register
+   netlist. The figures below are those of adfc469. Registers keep their names, so each netlist is cut at register
    outputs, inputs and macro outputs, which both share. The registers that the
    change rewrites are named in ``Makefile.eco`` (RESULT, the slave's read
    data and the readback data). ABC proves each of them changed or equal on a

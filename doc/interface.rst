@@ -2,9 +2,11 @@ Walvis-DPD interface
 ====================
 
 This note gives what is seen at the ports and registers of ``walvis_dpd``
-release 1.1, fully enough to verify the block from it. Release 1.1 differs
-from release 1.0 only in ID and in RESULT bits 14:9 (section Saturation
-count). The arithmetic behind the
+releases 1.1.1 and 2.0.1, fully enough to verify the block from it. Release
+1.0.1 differs from them only in ID and in RESULT bits 14:9 (section
+Saturation count). Releases 1.0, 1.1 and 2.0 differ from their repairs only
+in the set that a chain's iteration after a rejected RESTART starts from
+(section Coefficient stream). The arithmetic behind the
 coefficients is in the Walvis-DPD specification and in the model. A signal
 name in parentheses is the RTL signal that decides the behaviour described.
 

@@ -1,6 +1,68 @@
 Walvis-DPD releases
 ===================
 
+Releases 1.0.1, 1.1.1 and 2.0.1
+-------------------------------
+
+Releases 1.0.1, 1.1.1 and 2.0.1 are releases 1.0, 1.1 and 2.0 with one
+repair (Walvis-DPD design review, finding P1). After a rejected RESTART the
+released designs stream the unit set but keep the chain's old set valid, so
+the chain's next iteration without RESTART steps from a set that the
+actuator no longer holds, with a delta measured around the unit set. In the
+repaired releases a step that is rejected after starting from the unit set
+clears the chain's valid bit, so a chain's next iteration always starts from
+the set last streamed to it (Walvis-DPD interface, section Coefficient
+stream; specification, sections Solver memories and Solve). Nothing else
+changes at the ports or registers. ID does not change, so it tells a
+repaired release from the one it repairs only through the release notes:
+release 1.0.1 reads 0x5744_0001, and releases 1.1.1 and 2.0.1 read
+0x5744_0002.
+
+The top-level bench's singular run also plays the new ``restart`` case, in
+which a chain with a converged set and a chain without a valid set each get a
+RESTART rejected at pivot 0 and then an iteration without RESTART. With the
+solver as released the bench fails at that case's sixth iteration, and the
+release 1.1 bench at the ``singular`` case's seventh (run r31).
+
+Each flow lays out its RTL as released, and the repair stage brings the
+repaired logic of the four valid bits into the routed database as a function
+ECO (Walvis-DPD clock tree, routing and finishing, section Repair stage): 14
+logic cells and 14 buffers added, 10 released cells removed, none moved and
+48 nets routed again, in release 1.0.1 and in the grade alike. Release 1.1.1
+is the ECO of release 1.1 on the repaired database of release 1.0.1: 117
+logic cells, 12 flops and 19 buffers added, the same 26 released cells
+removed and none moved (run r33). The functional SDC's scan-input delays no
+longer carry ``-add_delay``, so the clock tree stage's hold repair sees them
+as the sign-off does; the clock trees and routes of all three layouts are
+therefore new, while the placement stays (release 1.0: the placed DEF of
+f48df0a's flow, run r32). For the SoC the
+repaired releases change the netlist, GDS, SPEF, Liberty views and the
+resolved functional SDC; the abstract, pins, outline, supply pins and scan
+chain order are those of the releases they repair.
+
+The repaired releases are signed off, with the lock compared and the own
+checks passing on each layout, the repair and ECO checks of the finished
+netlists included: releases 2.0.1 (30 checks) and 1.0.1 (29) by the whole
+``make signoff SIGNOFF_ARGS=--record`` from a clean worktree of fbcb31d (run
+r35, ``runs/r35_whole_signoff.rst``), and release 1.1.1 (30) by ``make
+eco1-signoff SIGNOFF_ARGS=--record`` on dedd43a (run r36), after its run in
+r35 failed only on a planted fault's expected message, which named the chain
+of the old layouts. Release 1.0.1 has +22.5 ps of
+setup and +8.0 ps of hold over every mode and corner, release 1.1.1 +7.1 ps and
++7.9 ps, and release 2.0.1 +10.7 ps and +12.6 ps at its 0.909 ns period; power
+and IR drop are those of the releases they repair (65.4 mW and 1.03%, 68.9 mW
+and 1.09% for the grade). The run before them on 9ebf059 (run r34)
+passed releases 1.0.1 and 2.0.1 too and failed release 1.1.1, whose sign-off
+read an unrepaired synthesis that an inner make had written; the layouts are
+the same in all three runs. No single ``make signoff`` has yet passed all
+three on one commit, and no release run (``--release``) was made on the
+repaired releases.
+
+Releases 1.0, 1.1 and 2.0 as released (commits c1e4d45, adfc469 and fdf1071)
+do not carry the repair, and the tree no longer builds them. No script or
+patch of an earlier ECO became unneeded: the hold ECO, the ECO of release 1.1
+and its patches all build the repaired releases.
+
 Release 2.0
 -----------
 
@@ -77,10 +139,9 @@ Release 1.1 adds the coefficient saturation count to RESULT bits 14:9 and
 reads 0x5744_0002 in ID (Walvis-DPD interface, section Saturation count).
 Nothing else changes at the ports or registers: no port, pin, clock, mode or
 register address. The change was made as an ECO on the routed layout of
-release 1.0, whose RTL, constraints and flow stay frozen, so ``make`` still
-rebuilds release 1.0 as it was released. The patches in ``eco/`` change the
-RTL, the model and the testbench of a copy of the frozen tree, and the ECO
-stage brings the changed logic into the routed database (Walvis-DPD clock
+release 1.0, whose RTL, constraints and flow stayed as released up to
+adfc469. The patches in ``eco/`` change the RTL, the model and the testbench
+of a copy of the tree, and the ECO stage brings the changed logic into the routed database (Walvis-DPD clock
 tree, routing and finishing, section Functional ECO of release 1.1).
 
 ``make handoff`` writes the release 1.1 views into ``build/handoff_1.1``,
@@ -116,8 +177,8 @@ Release 1.0
 Release 1.0 hands ``walvis_dpd`` to chip integration as a hardened block:
 four complex multiply-accumulate lanes, the FP32 solver and nine SRAM macros
 in a 399.60 x 99.90 um die, closed at 1.0 GHz on ``core_clk`` at SS (0.63 V,
-100 C) with the AHB-Lite slave at 250 MHz. The RTL has been frozen since
-commit 0dde0af, and the routed layout is the one that runs r06 and r08 signed
+100 C) with the AHB-Lite slave at 250 MHz. The RTL was frozen at commit
+0dde0af, and the routed layout is the one that runs r06 and r08 signed
 off (r08 on commit 0d6ee64, whose figures the README gives).
 
 Views

@@ -10,19 +10,80 @@ coefficient set for each of the four transmit chains that it adapts in turn.
 The block is one flat ASAP7 macro, `walvis_dpd`, with nine SRAM macros,
 clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 250 MHz. Release 2.0 is a 1.1 GHz grade of the same function in the same
-footprint. Releases 1.0, 1.1 and 2.0 are signed off: the whole `make
-signoff` of run r24 on 2f7c5d8 gave SIGNOFF PASS on each of the three, with
-the own checks passing on all three layouts, and runs r26 on 9c999a0 and r30
-on 470155f gave the same. Two mutant survivors stay open
-(`tb/pending`), and power, IR drop and the SRAM paths are estimates from the
-typical-only SRAM views.
+footprint. Releases 1.0.1, 1.1.1 and 2.0.1 are releases 1.0, 1.1 and 2.0
+with the repair of the step after a rejected RESTART, and are what the tree
+builds. Each is signed off with its own checks passing: releases 1.0.1 and
+2.0.1 by the whole `make signoff` of run r35 on fbcb31d, and release 1.1.1
+by `make eco1-signoff` of run r36 on dedd43a. Two
+mutant survivors stay open (`tb/pending`), and power, IR drop and the SRAM
+paths are estimates from the typical-only SRAM views.
 
 ![Placement: cells by unit, SRAMs, slice columns, zones and pin groups](runs/placement.png)
 
-The placement picture is drawn by `make picture` from the final layout of run
-r08, west to east as the data flows. The routed layout is in `runs/layout.png`,
-and the pictures of the 1.1 GHz grade (run r17) are `runs/placement_2.0.png`
-and `runs/layout_2.0.png`.
+The placement picture is drawn by `make picture` from the final layout of
+release 1.0.1 (run r34), west to east as the data flows. The routed layout
+is in `runs/layout.png`, and the pictures of release 2.0.1 are
+`runs/placement_2.0.png` and `runs/layout_2.0.png`.
+
+## Releases 1.0.1, 1.1.1 and 2.0.1: the step after a rejected RESTART
+
+After a rejected RESTART releases 1.0, 1.1 and 2.0 stream the unit set but
+keep the chain's old set valid, so the chain's next iteration without
+RESTART steps from a set that the actuator no longer holds, with a delta
+measured around the unit set: about twice the correction (design review,
+finding P1). In the repaired releases a rejected step that started from the
+unit set clears the chain's valid bit, so a chain's next iteration always
+starts from the set last streamed to it (`doc/interface.rst`, section
+Coefficient stream). The RTL, the model and both documents state that rule.
+Nothing else changes at the ports or registers, ID included: release 1.0.1
+reads 0x5744_0001, and releases 1.1.1 and 2.0.1 read 0x5744_0002.
+
+The top-level bench's singular run also plays the `restart` case: a chain
+with a converged set and a chain with none each get a rejected RESTART and
+then an iteration without RESTART, compared bit for bit with the model. With
+the solver as released the bench fails at that case's sixth iteration (run
+r31, `runs/r31_restart_bench.rst`).
+
+The repair is a function ECO on each routed database. A new run of the
+repaired RTL changes its synthesis throughout and missed setup on the
+global routes by 37.8 ps (release 1.0) and 180.1 ps (grade) (run r32). So
+each flow lays out its RTL as released (`repair/released.patch` gives it
+back on a copy), and the repair stage (`make repair`) adds 14 logic cells
+and 14 buffers, removes 10 released cells and moves none, on release 1.0.1
+and on the grade alike; release 1.1.1 is the ECO of release 1.1 on the
+repaired database of release 1.0.1 (run r33, `runs/r33_repair_layouts.rst`,
+and `doc/backend.rst`, section Repair stage). The functional SDC's
+scan-input delays no longer carry `-add_delay`, whose comment was false, so
+the clock trees and routes of the three layouts come out new, while the
+placement stays (release 1.0: the placed DEF of f48df0a's flow, run r32). No script
+or patch of an earlier ECO became unneeded: the hold ECO, the ECO of release
+1.1 and the patches in `eco/` all build the repaired releases.
+
+The repaired releases are **signed off**, each with the lock compared and
+its own checks passing, `make repair-verify` and the ECO check included:
+
+- The whole `make signoff SIGNOFF_ARGS=--record` from a clean worktree of
+  fbcb31d (run r35, `runs/r35_whole_signoff.rst`) gave SIGNOFF PASS on
+  release 2.0.1 with 30 checks and on release 1.0.1 with 29. Release 1.1.1
+  passed every check but one planted fault, whose expected message still
+  named chain 13, where the ECO had stitched the damaged flop on the old
+  layouts; the trace now reports it on chain 0. dedd43a changes only that
+  message.
+- `make eco1-signoff SIGNOFF_ARGS=--record` from a clean worktree of dedd43a
+  (run r36, `runs/r36_eco1_signoff.rst`) gave SIGNOFF PASS on release 1.1.1
+  with 30 checks.
+- The run before them on 9ebf059 (run r34) gave SIGNOFF PASS on releases
+  1.0.1 and 2.0.1 with the same layouts and figures, and failed release
+  1.1.1's gate-level simulation, because an inner make had synthesized the
+  ECO's tree again from the RTL as released; fbcb31d mends the rule.
+
+So no single `make signoff` has yet passed all three on one commit. No
+release run (`--release`) was made on the repaired releases. The figures are
+in the table below and in `runs/signoff.csv`.
+
+Releases 1.0, 1.1 and 2.0 as released (commits c1e4d45, adfc469 and
+fdf1071) do not carry the repair; check out their commits to rebuild them.
+The release notes are in `doc/release.rst`.
 
 ## Release 2.0, 1.1 GHz grade: signed off
 
@@ -30,8 +91,9 @@ Release 2.0 lays out the release 1.1 function anew at `core_clk` 1.1 GHz
 (0.909 ns at SS, 5% OCV) in the footprint of release 1.1, with SLVT cells
 allowed and a scripted Vt stage (specification, section 1.1 GHz grade;
 release notes in `doc/release.rst`). No RTL change was needed. `make fast`
-builds it with the release's stage scripts and the grade's settings, and
-`make handoff` writes its views into `build/handoff_2.0`.
+builds it, as release 2.0.1 since the repair above, with the release's stage
+scripts and the grade's settings, and `make handoff` writes its views into
+`build/handoff_2.0`.
 
 The grade is **signed off**: the whole `make signoff SIGNOFF_ARGS=--record`
 from a clean worktree of 2f7c5d8 (run r24, `runs/r24_whole_signoff.rst`)
@@ -60,8 +122,9 @@ reads 0x5744_0002 in ID (`doc/interface.rst`, section Saturation count;
 release notes in `doc/release.rst`). It was made as an ECO on the routed
 layout of release 1.0: the patches in `eco/` change a copy of the frozen
 RTL, model and testbench, and `make eco1` patches the routed release database
-with 145 cells, removes 26 and moves none. Release 1.0 stays buildable as it
-was released (`make finish`, `make handoff` writes both releases' views).
+with 145 cells, removes 26 and moves none. Since the repair above, `make
+eco1` builds release 1.1.1 on the repaired database of release 1.0.1, and
+`make handoff` writes the views of all three releases.
 
 The whole `make signoff SIGNOFF_ARGS=--record` on 2f7c5d8 (run r24,
 `runs/r24_whole_signoff.rst`) gave SIGNOFF PASS on releases 1.0 and 1.1
@@ -88,45 +151,46 @@ Release 1.0 of `walvis_dpd` was signed off by the whole sign-off run of
 `make signoff` on commit 0d6ee64 (run r08, `runs/r08_signoff_pass.rst`), and
 its release run `make signoff SIGNOFF_ARGS=--release` on the release commit
 c1e4d45 (run r09) gave SIGNOFF PASS under the release bars. Runs r10 and r11
-repeated the whole sign-off with the same figures. The RTL is frozen
-(specification, section RTL freeze), and the outline is die 399.60 x 99.90 um,
+repeated the whole sign-off with the same figures. The RTL was frozen for
+release 1.0 (specification, section RTL freeze), and the outline is die 399.60 x 99.90 um,
 core 395.28 x 95.58 um. Open: two mutant survivors of the sign-off's draw
 (28 and 105), listed in `tb/pending` with their reasons; both are caught by
 the control unit benches, which the draw does not run.
 
 ## Targets and results
 
-Release 1.0 figures come from run r08 on commit 0d6ee64, release 1.1 figures
-from run r12 on commit adfc469, and release 2.0 figures from run r24 on
-commit 2f7c5d8, on the layout of run r17 (the register-to-register slack from
-the margins table of the same run). The limits
-are release 1.0's; the grade's core_clk is 0.909 ns and its port-register skew
-limit 45 ps.
+The figures of releases 1.0.1, 1.1.1 and 2.0.1 come from run r35 on fbcb31d
+(`runs/r35_whole_signoff.rst`; the register-to-register slack from the
+margins tables of the same run), and release 1.1.1's signed-off run is run
+r36 on dedd43a with the same figures. Those of releases 1.0, 1.1 and 2.0 are in
+the records of runs r08, r12 and r24. The limits are release 1.0's; the
+grade's core_clk is 0.909 ns and its port-register skew limit 45 ps.
 
-| target | limit | release 1.0 (r08, 0d6ee64) | release 1.1 (r12, adfc469) | release 2.0 (r24, 2f7c5d8) |
+| target | limit | release 1.0.1 | release 1.1.1 | release 2.0.1 |
 |---|---|---|---|---|
-| coefficients against the model | bit-exact | bit-exact in all 12 bench runs | bit-exact, RESULT with CLAMPED and ID checked in all 12 runs | bit-exact, RESULT and ID checked in all 12 runs at 0.909 and 4.0 ns (the grade's bench) |
+| coefficients against the model | bit-exact | bit-exact in all 12 bench runs, the `restart` case included | bit-exact, RESULT with CLAMPED and ID checked in all 12 runs | bit-exact, RESULT and ID checked in all 12 runs at 0.909 and 4.0 ns (the grade's bench) |
 | iteration_cycles (workload) | 36,000 | 33,272 | 33,272 | 33,272 |
 | gram_cycles (workload) | 10,375 | 10,371 | 10,371 | 10,371 |
-| RTL lines and branches covered | 90% | 99.4%, 98.8% | 99.5%, 98.9% | 99.5%, 98.9% |
+| RTL lines and branches covered | 90% | 99.4%, 98.7% | 99.5%, 98.9% | 99.5%, 98.9% |
 | mutants caught (all, control) | 85%, 70% | 28 of 30 (93.3%), 16 of 20 (80%) | 28 of 30 (93.3%), 16 of 20 (80%) | 28 of 30 (93.3%), 16 of 20 (80%) |
-| die area (locked goal) | 39,920.1 um2 | 39,920.04 um2 (399.60 x 99.90 um, 52.09% at the floorplan) | 39,920.04 um2, outline frozen | 39,920.04 um2, release 1.1's footprint (51.79% at the floorplan) |
-| ECO cells added (goal) | 500 | n/a | 145 (113 logic, 12 flops, 20 repair buffers), 26 removed | n/a |
-| released cells moved (goal) | 0 | n/a | 0; ports, pins, pin order, outline, placement and clock tree kept (`[frozen]`) | n/a; ports, pins, pin order and outline of release 1.1 kept (`[frozen]`) |
-| nets rerouted (recorded) | none | n/a | 426 | n/a |
-| setup slack, every mode and corner | 0 | +14.5 ps (`scan_in[8]`, SS, functional) | +15.9 ps (same path) | +9.1 ps (`scan_in[2]`, SS, functional) |
-| setup slack, core_clk register to register | 0 | +37.2 ps (transform, SS) | +37.2 ps (transform, SS) | +45.8 ps (solver, SS) |
-| hold slack, every mode and corner | 0 | +8.3 ps (FF, shift) | +9.0 ps (TT, shift) | +12.6 ps (FF) |
-| clock-pin slew at TT | 60 ps | 31.6 ps at the clock pins (sign-off), 37.6 ps on every tree pin (own report) | 33.2 ps (sign-off), 38.7 ps (own report) | 30.7 ps (sign-off), 41.8 ps (own report) |
-| port-register skew | 50 ps (grade 45 ps) | 8.0 ps (SS) | 7.8 ps (SS) | 8.3 ps (SS) |
-| SRAM clock lead at TT | 50 to 100 ps | 60.7 to 80.2 ps | 60.7 to 80.3 ps | 64.6 to 82.8 ps |
+| die area (locked goal) | 39,920.1 um2 | 39,920.04 um2 (399.60 x 99.90 um) | 39,920.04 um2, outline kept | 39,920.04 um2, release 1.1's footprint |
+| repair stage | none moved | 14 logic cells and 14 buffers added, 10 removed, 0 moved, 48 nets routed again | the repaired database of release 1.0.1 | 14 logic cells and 14 buffers added, 10 removed, 0 moved, 48 nets routed again |
+| ECO cells added (goal) | 500 | n/a | 148 (117 logic, 12 flops, 19 repair buffers), 26 removed | n/a |
+| released cells moved (goal) | 0 | n/a | 0; ports, pins, pin order, outline, placement and clock tree of release 1.0.1 kept (`[frozen]`), 437 nets routed again | n/a; ports, pins, pin order and outline of release 1.1.1 kept (`[frozen]`) |
+| setup slack, every mode and corner | 0 | +22.5 ps (`scan_in[9]`, SS, functional) | +7.1 ps (`coef_ready` to `clamped_parts[5]`, SS, functional) | +10.7 ps (`scan_in[5]`, SS, functional) |
+| setup slack, core_clk register to register | 0 | +42.6 ps (rotator, SS) | +42.2 ps (rotator, SS) | +46.0 ps (rotator, SS) |
+| hold slack, every mode and corner | 0 | +8.0 ps (FF, shift) | +7.9 ps (FF, shift) | +12.6 ps (FF) |
+| clock-pin slew at TT | 60 ps | 33.0 ps at the clock pins (sign-off), 37.5 ps on every tree pin (own report) | 39.8 ps (sign-off), 39.8 ps (own report) | 31.7 ps (sign-off), 45.4 ps (own report) |
+| port-register skew | 50 ps (grade 45 ps) | 9.2 ps (SS) | 10.1 ps (SS) | 8.3 ps (SS) |
+| SRAM clock lead at TT | 50 to 100 ps | 60.3 to 79.6 ps | 60.3 to 79.7 ps | 64.4 to 82.7 ps |
 | static IR drop per rail | 3% | 1.03% (VDD) | 1.03% (VDD) | 1.09% (VDD) |
-| SLVT share of cells | 35% | 0% | 0% | 1.4% (1,102 of 77,677) |
+| SLVT share of cells | 35% | 0% | 0% | 1.5% (1,193 of 77,761) |
 | DRC | no marker beyond a stock block | none beyond the stock cells' | none beyond the stock cells' | none beyond the stock cells' |
 | LVS, routing, gate-level simulation, equivalence, crossings | sign-off | passed | passed, equivalence against the resynthesized RTL | passed |
 | own checks, planted faults caught | all | 13 of 13 | 4 of 4 of the ECO's own | 5 of 5 of the grade's own |
+| repair or ECO check of the finished netlist | pass | 0 of 13,978 registers differ, 4 proved | 0 of 13,990 differ, 108 proved | 0 of 13,990 differ, 4 proved |
 | scan shift on the final netlist, SS and FF delays | pass | 69 passed, 0 failed | 69 passed, 0 failed | 69 passed, 0 failed |
-| timing views against the routed block | 5 ps or 2% | within 1.1 ps at SS, TT and FF | pass at SS, TT and FF | pass at SS, TT and FF |
+| timing views against the routed block | 5 ps or 2% | within 0.8 ps at SS, TT and FF | within 1.1 ps | within 0.9 ps |
 | power at TT, workload | estimate | 65.4 mW, 52.2 mW of it in the SRAM macros | 65.4 mW, 52.2 mW of it in the SRAM macros | 68.9 mW at 1.1 GHz, 54.6 mW of it in the SRAM macros |
 
 Power, IR drop and every SRAM path rest on the typical-only fakeram views,
@@ -147,7 +211,8 @@ and the lane decision are in the specification, section Size (run r07).
 | `flow/` | layout scripts, one a stage |
 | `scripts/` | own checks and small generators |
 | `signoff/` | sign-off configurations of release 1.0, of the ECO and of the 1.1 GHz grade, and the locked limits |
-| `eco/` | the patches of release 1.1 to the frozen RTL, model and testbench |
+| `eco/` | the patches of release 1.1 to the RTL, model and testbench |
+| `repair/` | the patch that gives back the RTL as released, which the flows lay out before the repair stage |
 | `grade/` | the 1.1 GHz grade's two patches to the release 1.1 testbench (fabric period; first edge of an iteration's count and the cut START), described in `grade/README.rst` |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the in-house tools, with their versions |
@@ -162,7 +227,8 @@ It needs the installed `signoff` command (the project's sign-off, which the
 repository does not contain), Verilator, Python 3 with NumPy, OpenROAD and
 the tools listed in `tools/README.rst`. `make help` lists the other targets,
 among them the unit testbenches (`make unit`), the flow stages (`make synth`,
-`make place`, `make route`, `make eco`, `make finish`), the ECO of release
+`make place`, `make route`, `make eco`, `make repair`, `make finish`), the
+check of the repair (`make repair-verify`), the ECO of release
 1.1 (`make eco1`, `make eco1-signoff`), the 1.1 GHz grade (`make fast`,
 `make fast-signoff`, `make fast-bench-start`, `make fast-bench-ratio`), the hand-off views of all three
 releases (`make handoff`) and the full rebuild with the own checks of the

@@ -238,6 +238,8 @@ and `make fast-signoff` hold each run to the same rule). CI
 also runs the ECO configuration's lock, design and bench checks on the
 patched tree, and the grade's tree, flow through detailed placement, early
 sign-off run, bench (which must pass: CI fails on a run that is open) and
-floorplan check. The whole of `.ci/run` took 17.8 minutes in a fresh clone
-of 2f7c5d8 with an empty HOME, beside the own checks and the first two
-sign-off runs of run r24, and 18.1 minutes on 4173bfc with nothing beside it.
+floorplan check. The whole of `.ci/run` took 27.2 minutes in a fresh clone
+of 9ebf059 with an empty HOME, beside release 1.1.1's sign-off of run r34,
+and 28.1 minutes on fbcb31d beside the own checks and sign-offs of run r35;
+before the `restart` case it took 18.1 minutes on 4173bfc with nothing
+beside it.

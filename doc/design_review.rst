@@ -294,4 +294,4 @@ found after their release and mended in all three.
        and Solve) of all three releases.
      - bench run singular, case ``restart`` (a converged chain and a chain
        without a valid set), which fails on the RTL before the mend (run r31);
-       sign-off of all three configurations (runs r35 and r36)
+       sign-off of all three configurations in one ``make signoff`` (run r37)

@@ -42,21 +42,15 @@ chain order are those of the releases they repair.
 
 The repaired releases are signed off, with the lock compared and the own
 checks passing on each layout, the repair and ECO checks of the finished
-netlists included: releases 2.0.1 (30 checks) and 1.0.1 (29) by the whole
-``make signoff SIGNOFF_ARGS=--record`` from a clean worktree of fbcb31d (run
-r35, ``runs/r35_whole_signoff.rst``), and release 1.1.1 (30) by ``make
-eco1-signoff SIGNOFF_ARGS=--record`` on dedd43a (run r36), after its run in
-r35 failed only on a planted fault's expected message, which named the chain
-of the old layouts. Release 1.0.1 has +22.5 ps of
-setup and +8.0 ps of hold over every mode and corner, release 1.1.1 +7.1 ps and
-+7.9 ps, and release 2.0.1 +10.7 ps and +12.6 ps at its 0.909 ns period; power
-and IR drop are those of the releases they repair (65.4 mW and 1.03%, 68.9 mW
-and 1.09% for the grade). The run before them on 9ebf059 (run r34)
-passed releases 1.0.1 and 2.0.1 too and failed release 1.1.1, whose sign-off
-read an unrepaired synthesis that an inner make had written; the layouts are
-the same in all three runs. No single ``make signoff`` has yet passed all
-three on one commit, and no release run (``--release``) was made on the
-repaired releases.
+netlists included, by one whole ``make signoff SIGNOFF_ARGS=--record`` from
+a clean worktree of 6f0a9b5: releases 2.0.1 (30 checks), 1.0.1 (29) and
+1.1.1 (30) (run r37, ``runs/r37_whole_signoff.rst``). Release 1.0.1 has
++22.5 ps of setup and +8.0 ps of hold over every mode and corner, release
+1.1.1 +7.1 ps and +7.9 ps, and release 2.0.1 +10.7 ps and +12.6 ps at its
+0.909 ns period; power and IR drop are those of the releases they repair
+(65.4 mW and 1.03%, 68.9 mW and 1.09% for the grade). Runs r34 to r36 on the
+same layouts gave the same figures (``runs/README.rst``). No release run
+(``--release``) was made on the repaired releases.
 
 Releases 1.0, 1.1 and 2.0 as released (commits c1e4d45, adfc469 and fdf1071)
 do not carry the repair, and the tree no longer builds them. No script or

@@ -46,12 +46,13 @@ r33    repair stage, 3 layouts     d008330          +17.5  n/r  +10.5  0        
 r34    whole signoff, 2 PASS       9ebf059          +22.5  0    +8.0   0         0    12,109
 r35    whole signoff, 2 PASS       fbcb31d          +22.5  0    +8.0   0         0    12,109
 r36    ECO sign-off, PASS          dedd43a          +7.1   0    +7.9   0         0    12,125
+r37    whole signoff, 3 PASS       6f0a9b5          +22.5  0    +8.0   0         0    12,109
 =====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
 hold is the worst of both modes and every corner, and WNS is the worst setup
 at SS in functional mode. ``signoff.csv`` is written by the sign-off command
-(``make signoff SIGNOFF_ARGS=--record``), last in run r34, and holds the
+(``make signoff SIGNOFF_ARGS=--record``), last in run r37, and holds the
 figures of releases 1.0.1 (``walvis_dpd``), 1.1.1 (``walvis_dpd_eco1``) and
 2.0.1 (``walvis_dpd_fast``).
 
@@ -113,9 +114,12 @@ releases 1.0.1 (its row) and 2.0.1, and release 1.1.1 failed only the
 planted fault whose expected message named the chain of the old layouts
 (``r35_whole_signoff.rst``). Run r36 is ``make eco1-signoff
 SIGNOFF_ARGS=--record`` on dedd43a, which changes that message: SIGNOFF PASS
-on release 1.1.1 (its row, ``r36_eco1_signoff.rst``). ``signoff.csv`` holds
-release 1.0.1's and 2.0.1's figures from run r35 and release 1.1.1's from
-run r36.
+on release 1.1.1 (its row, ``r36_eco1_signoff.rst``). Run r37 is the whole
+``make signoff SIGNOFF_ARGS=--record`` on 6f0a9b5, on the same layouts: SIGNOFF
+PASS on all three configurations in one run, with the own checks passing on
+all three layouts, and every figure equal to runs r35 and r36 (its row gives
+release 1.0.1's figures, ``r37_whole_signoff.rst``). ``signoff.csv`` holds
+the figures that run r37 wrote, equal to those of runs r35 and r36.
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

@@ -12,9 +12,8 @@ clocked at 1.0 GHz (SS, 0.63 V, 100 C) and with an AHB-Lite register slave at
 250 MHz. Release 2.0 is a 1.1 GHz grade of the same function in the same
 footprint. Releases 1.0.1, 1.1.1 and 2.0.1 are releases 1.0, 1.1 and 2.0
 with the repair of the step after a rejected RESTART, and are what the tree
-builds. Each is signed off with its own checks passing: releases 1.0.1 and
-2.0.1 by the whole `make signoff` of run r35 on fbcb31d, and release 1.1.1
-by `make eco1-signoff` of run r36 on dedd43a. Two
+builds. All three are signed off, with their own checks passing, by one
+whole `make signoff` (run r37 on 6f0a9b5). Two
 mutant survivors stay open (`tb/pending`), and power, IR drop and the SRAM
 paths are estimates from the typical-only SRAM views.
 
@@ -59,27 +58,17 @@ placement stays (release 1.0: the placed DEF of f48df0a's flow, run r32). No scr
 or patch of an earlier ECO became unneeded: the hold ECO, the ECO of release
 1.1 and the patches in `eco/` all build the repaired releases.
 
-The repaired releases are **signed off**, each with the lock compared and
-its own checks passing, `make repair-verify` and the ECO check included:
+The repaired releases are **signed off**: the whole `make signoff
+SIGNOFF_ARGS=--record` from a clean worktree of 6f0a9b5, with the lock
+compared, gave SIGNOFF PASS on release 2.0.1 with 30 checks, release 1.0.1
+with 29 and release 1.1.1 with 30, and the own checks passed on all three
+layouts, `make repair-verify` and the ECO check included (run r37,
+`runs/r37_whole_signoff.rst`). Runs r34 to r36 on the same layouts, and the
+two faults that they found (an inner make rule of the ECO and a planted
+fault's expected message), are in `runs/README.rst`.
 
-- The whole `make signoff SIGNOFF_ARGS=--record` from a clean worktree of
-  fbcb31d (run r35, `runs/r35_whole_signoff.rst`) gave SIGNOFF PASS on
-  release 2.0.1 with 30 checks and on release 1.0.1 with 29. Release 1.1.1
-  passed every check but one planted fault, whose expected message still
-  named chain 13, where the ECO had stitched the damaged flop on the old
-  layouts; the trace now reports it on chain 0. dedd43a changes only that
-  message.
-- `make eco1-signoff SIGNOFF_ARGS=--record` from a clean worktree of dedd43a
-  (run r36, `runs/r36_eco1_signoff.rst`) gave SIGNOFF PASS on release 1.1.1
-  with 30 checks.
-- The run before them on 9ebf059 (run r34) gave SIGNOFF PASS on releases
-  1.0.1 and 2.0.1 with the same layouts and figures, and failed release
-  1.1.1's gate-level simulation, because an inner make had synthesized the
-  ECO's tree again from the RTL as released; fbcb31d mends the rule.
-
-So no single `make signoff` has yet passed all three on one commit. No
-release run (`--release`) was made on the repaired releases. The figures are
-in the table below and in `runs/signoff.csv`.
+No release run (`--release`) was made on the repaired releases. The
+figures are in the table below and in `runs/signoff.csv`.
 
 Releases 1.0, 1.1 and 2.0 as released (commits c1e4d45, adfc469 and
 fdf1071) do not carry the repair; check out their commits to rebuild them.
@@ -161,8 +150,9 @@ the control unit benches, which the draw does not run.
 
 The figures of releases 1.0.1, 1.1.1 and 2.0.1 come from run r35 on fbcb31d
 (`runs/r35_whole_signoff.rst`; the register-to-register slack from the
-margins tables of the same run), and release 1.1.1's signed-off run is run
-r36 on dedd43a with the same figures. Those of releases 1.0, 1.1 and 2.0 are in
+margins tables of the same run) and run r36 on dedd43a (release 1.1.1), and
+run r37 on 6f0a9b5 gave the same figures for all three
+(`runs/r37_whole_signoff.rst`). Those of releases 1.0, 1.1 and 2.0 are in
 the records of runs r08, r12 and r24. The limits are release 1.0's; the
 grade's core_clk is 0.909 ns and its port-register skew limit 45 ps.
 

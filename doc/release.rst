@@ -49,8 +49,10 @@ a clean worktree of 6f0a9b5: releases 2.0.1 (30 checks), 1.0.1 (29) and
 1.1.1 +7.1 ps and +7.9 ps, and release 2.0.1 +10.7 ps and +12.6 ps at its
 0.909 ns period; power and IR drop are those of the releases they repair
 (65.4 mW and 1.03%, 68.9 mW and 1.09% for the grade). Runs r34 to r36 on the
-same layouts gave the same figures (``runs/README.rst``). No release run
-(``--release``) was made on the repaired releases.
+same layouts gave the same figures (``runs/README.rst``). The release runs
+of all three, under the release bars and with the record compared, gave
+SIGNOFF PASS on the same layouts: 31, 30 and 31 checks for releases 2.0.1,
+1.0.1 and 1.1.1 (run r38, ``runs/r38_release_runs.rst``).
 
 Releases 1.0, 1.1 and 2.0 as released (commits c1e4d45, adfc469 and fdf1071)
 do not carry the repair, and the tree no longer builds them. No script or

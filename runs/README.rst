@@ -47,6 +47,7 @@ r34    whole signoff, 2 PASS       9ebf059          +22.5  0    +8.0   0        
 r35    whole signoff, 2 PASS       fbcb31d          +22.5  0    +8.0   0         0    12,109
 r36    ECO sign-off, PASS          dedd43a          +7.1   0    +7.9   0         0    12,125
 r37    whole signoff, 3 PASS       6f0a9b5          +22.5  0    +8.0   0         0    12,109
+r38    release runs, 3 PASS        6f0a9b5          +22.5  0    +8.0   0         0    12,109
 =====  ==========================  ===============  =====  ===  =====  ========  ===  ===============
 
 n/a: not applicable to the stage. n/r: not reached at that stage. From r05 on,
@@ -120,6 +121,10 @@ PASS on all three configurations in one run, with the own checks passing on
 all three layouts, and every figure equal to runs r35 and r36 (its row gives
 release 1.0.1's figures, ``r37_whole_signoff.rst``). ``signoff.csv`` holds
 the figures that run r37 wrote, equal to those of runs r35 and r36.
+Run r38 is the release run (``--release``) of each configuration on run
+r37's worktree and layouts: SIGNOFF PASS on all three, the record check
+finding every figure equal (its row gives release 1.0.1's figures,
+``r38_release_runs.rst``).
 
 Run r15 repeated it from an empty build folder: make rebuilt both layouts
 to the same DEF and netlist, and both configurations gave SIGNOFF PASS again

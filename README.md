@@ -67,7 +67,10 @@ layouts, `make repair-verify` and the ECO check included (run r37,
 two faults that they found (an inner make rule of the ECO and a planted
 fault's expected message), are in `runs/README.rst`.
 
-No release run (`--release`) was made on the repaired releases. The
+The release runs (`signoff run ... --release`, under which an open item
+fails and the figures must equal `runs/signoff.csv`) then gave SIGNOFF PASS
+on all three on the same worktree and layouts: release 2.0.1 with 31 checks,
+1.0.1 with 30 and 1.1.1 with 31 (run r38, `runs/r38_release_runs.rst`). The
 figures are in the table below and in `runs/signoff.csv`.
 
 Releases 1.0, 1.1 and 2.0 as released (commits c1e4d45, adfc469 and
@@ -228,8 +231,7 @@ and `make fast-signoff` hold each run to the same rule). CI
 also runs the ECO configuration's lock, design and bench checks on the
 patched tree, and the grade's tree, flow through detailed placement, early
 sign-off run, bench (which must pass: CI fails on a run that is open) and
-floorplan check. The whole of `.ci/run` took 27.2 minutes in a fresh clone
-of 9ebf059 with an empty HOME, beside release 1.1.1's sign-off of run r34,
-and 28.1 minutes on fbcb31d beside the own checks and sign-offs of run r35;
-before the `restart` case it took 18.1 minutes on 4173bfc with nothing
-beside it.
+floorplan check. The whole of `.ci/run` took 22.3 minutes in a fresh clone
+of 6f0a9b5 with an empty HOME and nothing beside it, and 24.3 minutes on
+f843b94 beside two release runs of run r38; before the `restart` case it
+took 18.1 minutes on 4173bfc with nothing beside it.

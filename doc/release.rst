@@ -52,7 +52,9 @@ a clean worktree of 6f0a9b5: releases 2.0.1 (30 checks), 1.0.1 (29) and
 same layouts gave the same figures (``runs/README.rst``). The release runs
 of all three, under the release bars and with the record compared, gave
 SIGNOFF PASS on the same layouts: 31, 30 and 31 checks for releases 2.0.1,
-1.0.1 and 1.1.1 (run r38, ``runs/r38_release_runs.rst``).
+1.0.1 and 1.1.1 (run r38, ``runs/r38_release_runs.rst``). The repaired
+releases are declared on 6f0a9b5, the commit that runs r37 and r38 ran on;
+the commits after it change only documents and run records.
 
 Releases 1.0, 1.1 and 2.0 as released (commits c1e4d45, adfc469 and fdf1071)
 do not carry the repair, and the tree no longer builds them. No script or

@@ -71,6 +71,8 @@ The release runs (`signoff run ... --release`, under which an open item
 fails and the figures must equal `runs/signoff.csv`) then gave SIGNOFF PASS
 on all three on the same worktree and layouts: release 2.0.1 with 31 checks,
 1.0.1 with 30 and 1.1.1 with 31 (run r38, `runs/r38_release_runs.rst`). The
+repaired releases are declared on 6f0a9b5, the commit of both runs; the
+commits after it change only documents and run records. The
 figures are in the table below and in `runs/signoff.csv`.
 
 Releases 1.0, 1.1 and 2.0 as released (commits c1e4d45, adfc469 and

@@ -288,8 +288,9 @@ found after their release and mended in all three.
        unit set, then corrects about twice as much as it should.
      - high
      - A step rejected after starting from the unit set clears the chain's
-       valid bit, so a chain's next iteration always starts from the set last
-       streamed to it, in the RTL, the model, the interface note (section
+       valid bit, so that since the last core reset a chain's next iteration
+       without RESTART starts from the set last streamed to it, or from the unit
+       set when none was, in the RTL, the model, the interface note (section
        Coefficient stream) and the specification (sections Solver memories
        and Solve) of all three releases.
      - bench run singular, case ``restart`` (a converged chain and a chain

@@ -86,10 +86,11 @@ stays busy until coefficient 23 has been transferred.
 The set streamed is the new one if the step was accepted. If it was rejected
 (STATUS.REJECTED, see below), the set streamed is the chain's stored one, or
 the unit set (1, 0, ..., 0) when the chain had no valid set or the START asked
-for RESTART (``u_solver.from_memory``). The chain's next iteration without
-RESTART starts from the set last streamed to it: a rejected step that started
-from the unit set clears the chain's valid bit. In the unit set coefficient 0
-has ``coef_i`` = 65,536 (1.0) and every other part is 0.
+for RESTART (``u_solver.from_memory``). Since the last core reset, the
+chain's next iteration without RESTART starts from the set last streamed to
+it, or from the unit set when none was: a rejected step that started from the
+unit set clears the chain's valid bit. In the unit set coefficient 0 has
+``coef_i`` = 65,536 (1.0) and every other part is 0.
 
 Registers
 ---------

@@ -40,8 +40,9 @@ valid bits and the number of iterations since reset. A rejected step streams
 the set that the iteration started from: the stored set, or
 ``(1, 0, ..., 0)`` for a set that is not valid or an iteration started with
 RESTART. It leaves the stored set unchanged, and clears the valid bit when it
-started from ``(1, 0, ..., 0)``, so that the chain's next iteration starts
-from the set last streamed to it.
+started from ``(1, 0, ..., 0)``, so that since the last core reset the
+chain's next iteration without RESTART starts from the set last streamed to
+it, or from ``(1, 0, ..., 0)`` when none was.
 
 Running
 -------

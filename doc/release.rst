@@ -10,8 +10,9 @@ released designs stream the unit set but keep the chain's old set valid, so
 the chain's next iteration without RESTART steps from a set that the
 actuator no longer holds, with a delta measured around the unit set. In the
 repaired releases a step that is rejected after starting from the unit set
-clears the chain's valid bit, so a chain's next iteration always starts from
-the set last streamed to it (Walvis-DPD interface, section Coefficient
+clears the chain's valid bit, so that since the last core reset a chain's
+next iteration without RESTART starts from the set last streamed to it, or
+from the unit set when none was (Walvis-DPD interface, section Coefficient
 stream; specification, sections Solver memories and Solve). Nothing else
 changes at the ports or registers. ID does not change, so it tells a
 repaired release from the one it repairs only through the release notes:

@@ -248,9 +248,10 @@ words      contents
 
 The four coefficient sets live across iterations. Each has a valid bit, which
 a core reset clears. An iteration whose chain set is not valid, or that was
-started with RESTART, starts from ``w = (1, 0, ..., 0)``. A chain's next
-iteration without RESTART starts from the set last streamed to that chain
-(section Solve).
+started with RESTART, starts from ``w = (1, 0, ..., 0)``. Since the last core
+reset, a chain's next iteration without RESTART starts from the set last
+streamed to that chain, or from ``w = (1, 0, ..., 0)`` when none was (section
+Solve).
 
 FP32 arithmetic
 ---------------
@@ -358,8 +359,8 @@ finite, the step is rejected: the chain's set keeps its old value, the old
 values (the w that the step started from) are streamed, and the rejection is
 reported in STATUS. A rejected step that started from the chain's valid set
 leaves its valid bit set; one that started from ``w = (1, 0, ..., 0)`` clears
-it, so the next iteration starts from the set streamed. An accepted step
-writes w' to the chain's set and marks it valid.
+it, so that until a core reset the next iteration starts from the set
+streamed. An accepted step writes w' to the chain's set and marks it valid.
 
 Coefficient stream
 ------------------

@@ -31,8 +31,9 @@ keep the chain's old set valid, so the chain's next iteration without
 RESTART steps from a set that the actuator no longer holds, with a delta
 measured around the unit set: about twice the correction (design review,
 finding P1). In the repaired releases a rejected step that started from the
-unit set clears the chain's valid bit, so a chain's next iteration always
-starts from the set last streamed to it (`doc/interface.rst`, section
+unit set clears the chain's valid bit, so that since the last core reset a
+chain's next iteration without RESTART starts from the set last streamed to
+it, or from the unit set when none was (`doc/interface.rst`, section
 Coefficient stream). The RTL, the model and both documents state that rule.
 Nothing else changes at the ports or registers, ID included: release 1.0.1
 reads 0x5744_0001, and releases 1.1.1 and 2.0.1 read 0x5744_0002.
